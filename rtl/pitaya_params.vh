@@ -1,0 +1,1 @@
+localparam CCLM_LANES = 8;

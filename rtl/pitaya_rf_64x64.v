@@ -1,0 +1,25 @@
+// Two-port 64x64 register file with a bit write mask, both ports on one clock.
+module pitaya_rf_64x64 (
+    input  wire        clk,
+    input  wire        write_enable,
+    input  wire [5:0]  write_address,
+    input  wire [63:0] write_data,
+    input  wire [63:0] write_mask,
+    input  wire        read_enable,
+    input  wire [5:0]  read_address,
+    output wire [63:0] read_data
+);
+
+    fakeregfile_64x64 u_macro (
+        .wclk      (clk),
+        .rclk      (clk),
+        .wen_in    (write_enable),
+        .ren_in    (read_enable),
+        .waddr_in  (write_address),
+        .raddr_in  (read_address),
+        .wdata_in  (write_data),
+        .wmask_in  (write_mask),
+        .rdata_out (read_data)
+    );
+
+endmodule
