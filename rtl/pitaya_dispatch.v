@@ -31,6 +31,7 @@ module pitaya_dispatch (
 
     // INPUT SKID BUFFER
     // Only the opcode and bits [16:0] carry information; the rest is reserved.
+    // A PICTURE carries the configuration it took at the port in those bits.
     reg        main_valid;
     reg [3:0]  main_op;
     reg [16:0] main_fields;
@@ -39,10 +40,18 @@ module pitaya_dispatch (
     reg [16:0] skid_fields;
     reg        accepted_q;
 
-    wire accept;
-    wire main_free;
+    wire        accept;
+    wire        main_free;
+    wire        port_is_picture;
+    wire [16:0] port_fields;
 
     assign accept = cmd_valid & ~skid_valid;
+
+    // A PICTURE takes the CONFIG register as it stands in the cycle the command
+    // is accepted, because the host may write CONFIG again while the command
+    // still waits behind a stalled one.
+    assign port_is_picture = (cmd_data[63:60] == OP_PICTURE);
+    assign port_fields = port_is_picture ? {1'b0, picture_height, picture_width, collocated, chroma_format} : cmd_data[16:0];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -66,11 +75,11 @@ module pitaya_dispatch (
             main_fields <= skid_fields;
         end else if (main_free && accept) begin
             main_op <= cmd_data[63:60];
-            main_fields <= cmd_data[16:0];
+            main_fields <= port_fields;
         end
         if (!main_free && accept) begin
             skid_op <= cmd_data[63:60];
-            skid_fields <= cmd_data[16:0];
+            skid_fields <= port_fields;
         end
     end
 
@@ -127,11 +136,20 @@ module pitaya_dispatch (
     reg       bad_command_q;
     reg       bad_config_q;
 
-    wire picture_apply;
-    wire config_bad;
+    wire       picture_apply;
+    wire       config_bad;
+    wire       picture_chroma_format;
+    wire       picture_collocated;
+    wire [5:0] picture_width_taken;
+    wire [7:0] picture_height_taken;
+
+    assign picture_chroma_format = main_fields[0];
+    assign picture_collocated = main_fields[1];
+    assign picture_width_taken = main_fields[7:2];
+    assign picture_height_taken = main_fields[15:8];
 
     assign picture_apply = main_done & main_is_picture;
-    assign config_bad = (picture_width == 6'd0) | (picture_width > MAX_WIDTH) | (picture_height == 8'd0);
+    assign config_bad = (picture_width_taken == 6'd0) | (picture_width_taken > MAX_WIDTH) | (picture_height_taken == 8'd0);
 
     // The height is cleared by reset, so the first picture starts at row 0.
     always @(posedge clk) begin
@@ -142,10 +160,10 @@ module pitaya_dispatch (
             shadow_height <= 8'd0;
             row_base <= 16'd0;
         end else if (picture_apply && !config_bad) begin
-            shadow_chroma_format <= chroma_format;
-            shadow_collocated <= collocated;
-            shadow_width <= picture_width;
-            shadow_height <= picture_height;
+            shadow_chroma_format <= picture_chroma_format;
+            shadow_collocated <= picture_collocated;
+            shadow_width <= picture_width_taken;
+            shadow_height <= picture_height_taken;
             row_base <= row_base + {8'd0, shadow_height};
         end
     end
