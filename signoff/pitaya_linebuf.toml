@@ -1,0 +1,38 @@
+include = "signoff/pitaya_linebuf.limits.toml"
+design = "designs/pitaya_linebuf.json"
+
+[files]
+synth = "build/flow/pitaya_linebuf/synth/pitaya_linebuf.v"
+def = "build/flow/pitaya_linebuf/results/asap7/pitaya_linebuf/base/6_final.def"
+gds = "build/flow/pitaya_linebuf/results/asap7/pitaya_linebuf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pitaya_linebuf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pitaya_linebuf.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pitaya_linebuf.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# The bench runs the whole top, so the engines' memories need their models here.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,57 @@
+include = "signoff/pitaya_top.limits.toml"
+design = "designs/pitaya_top.json"
+
+[files]
+synth = "build/flow/pitaya_top/synth/pitaya_top.v"
+def = "build/flow/pitaya_top/results/asap7/pitaya_top/base/6_final.def"
+gds = "build/flow/pitaya_top/results/asap7/pitaya_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pitaya_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pitaya_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pitaya_top.sdc"]
+
+# PARTITIONS
+[[macro]]
+name = "pitaya_engine"
+lef = "build/flow/pitaya_engine/views/pitaya_engine.lef"
+gds = "build/flow/pitaya_engine/results/asap7/pitaya_engine/base/6_final.gds"
+lib = { slow = "build/flow/pitaya_engine/views/pitaya_engine_slow.lib", typical = "build/flow/pitaya_engine/views/pitaya_engine_typical.lib", fast = "build/flow/pitaya_engine/views/pitaya_engine_fast.lib" }
+
+[[macro]]
+name = "pitaya_linebuf"
+lef = "build/flow/pitaya_linebuf/views/pitaya_linebuf.lef"
+gds = "build/flow/pitaya_linebuf/results/asap7/pitaya_linebuf/base/6_final.gds"
+lib = { slow = "build/flow/pitaya_linebuf/views/pitaya_linebuf_slow.lib", typical = "build/flow/pitaya_linebuf/views/pitaya_linebuf_typical.lib", fast = "build/flow/pitaya_linebuf/views/pitaya_linebuf_fast.lib" }
+
+# MEMORIES INSIDE THE PARTITIONS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+reason = "both resets are asynchronous at the die ports and pass a two-stage synchroniser on clk"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
