@@ -1,1 +1,1 @@
-localparam CCLM_LANES = 8;
+localparam CCLM_LANES = 6;
