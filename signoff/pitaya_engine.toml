@@ -26,6 +26,157 @@ model = ["rtl/models/fakeram7_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# PORT BUDGETS
+# The partition's share of each path, as the constraints derive it: die
+# streams get the die budget plus the 40 ps the top keeps for its west strip,
+# internal ports the top's share of a register-to-register path.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_pct = [0, 44.4]
+output_pct = [0, 44.4]
+
+[[timing.port]]
+name = "ref_*"
+modes = ["func"]
+input_pct = [0, 49.5]
+output_pct = [0, 49.5]
+
+[[timing.port]]
+name = "chr_*"
+modes = ["func"]
+input_pct = [0, 49.5]
+output_pct = [0, 49.5]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "slot"
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "lb_*"
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "pred_*"
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "trk_*"
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "busy"
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "blk_done"
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "pic_done"
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40.4]
+output_pct = [0, 40.4]
+
+[[timing.port]]
+name = "ref_*"
+modes = ["shift", "capture"]
+input_pct = [0, 45.4]
+output_pct = [0, 45.4]
+
+[[timing.port]]
+name = "chr_*"
+modes = ["shift", "capture"]
+input_pct = [0, 45.4]
+output_pct = [0, 45.4]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift", "capture"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "slot"
+modes = ["shift", "capture"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "lb_*"
+modes = ["shift", "capture"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "pred_*"
+modes = ["shift", "capture"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift", "capture"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "busy"
+modes = ["shift", "capture"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "blk_done"
+modes = ["shift", "capture"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "pic_done"
+modes = ["shift", "capture"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
 # The bench runs the whole top, so the line buffer's memory needs its model here.
 [[macro]]
 name = "fakeram_256x128"

@@ -22,6 +22,33 @@ sdc = ["constraints/pitaya_linebuf.sdc"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
+# PORT BUDGETS
+# Requests go straight to the bank pins, so the line buffer keeps most of
+# the request path and the top most of the response path.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "rsp_*"
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # The bench runs the whole top, so the engines' memories need their models here.
 [[macro]]
 name = "fakeram7_128x64"

@@ -18,6 +18,51 @@ sdc = ["constraints/pitaya_top.sdc"]
 name = "capture"
 sdc = ["constraints/pitaya_top.sdc"]
 
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# The chains carry no data in func, so a nominal budget keeps the scan ports
+# timed there. In shift and capture the tester gets half of the 10 ns period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift", "capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "rec*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "ref*"
+modes = ["shift", "capture"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "chr*"
+modes = ["shift", "capture"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift", "capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # PARTITIONS
 [[macro]]
 name = "pitaya_engine"

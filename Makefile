@@ -1,0 +1,69 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+LEVELS := pitaya_engine pitaya_linebuf pitaya_top
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+include tools/tools.mk
+
+.PHONY: help
+help:
+	@echo "make ci          checks run on every landing (sources, bench, engine placement, equivalence, early sign-off)"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make model       model-check the line-buffer ordering (outside CI)"
+	@echo "make place       every level through global placement"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the own checks"
+
+# TEST CASES
+.PHONY: cases cases-check model-self-test
+cases:
+	python3 tests/generate_cases.py
+
+model-self-test:
+	python3 model/reference/pitaya_model.py --self-test
+
+# ORDERING MODELS
+.PHONY: model
+model:
+	$(MAKE) -C model/ordering
+
+# SIGN-OFF OF THE SOURCES
+# lock, design and bench need only the sources; each level gets its own folder.
+FRONT_CHECKS ?= lock,design,bench
+
+.PHONY: front $(addprefix front-,$(LEVELS))
+front: $(addprefix front-,$(LEVELS))
+
+$(addprefix front-,$(LEVELS)): front-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FRONT_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.front
+
+# PLACEMENT
+.PHONY: place
+place: $(addprefix place-,$(LEVELS))
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level on its placed DEF.
+PLACED_DEF = build/flow/$(1)/results/asap7/$(1)/base/3_3_place_gp.def
+
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: place-%
+	$(SIGNOFF) run signoff/$*.toml --early $(call PLACED_DEF,$*) -j $(SIGNOFF_CORES) --out build/signoff/$*.early
+
+# CONTINUOUS INTEGRATION
+# Sources first, then the engine's flow with its own checks, then the other
+# levels placed and every level's constraints judged on its placed DEF.
+.PHONY: ci ci-sources ci-layout
+ci-sources: model-self-test cases-check front
+
+cases-check:
+	python3 tests/generate_cases.py --check
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory place-pitaya_linebuf place-pitaya_top
+	$(MAKE) --no-print-directory check-floorplan-pitaya_linebuf check-floorplan-pitaya_top
+	$(MAKE) --no-print-directory early
+
+ci: ci-sources ci-layout
