@@ -165,12 +165,17 @@ module cclm_model (
     reg [39:0] pair_cr;
     reg [1:0]  pair_index;
     reg [10:0] step;                               // one-hot, step k valid in the cycle after step k-1
+    integer    pair;
 
+    // Decode pair_index into one enable per fixed slice. A part-select write at a variable
+    // offset is read for synthesis as a shift by a negative amount, and its netlist simulates wrongly.
     always @(posedge clk) begin
-        if (held_valid) begin
-            pair_luma[10 * pair_index +: 10] <= filtered;
-            pair_cb[10 * pair_index +: 10]   <= held_cb;
-            pair_cr[10 * pair_index +: 10]   <= held_cr;
+        for (pair = 0; pair < 4; pair = pair + 1) begin
+            if (held_valid && (pair_index == pair[1:0])) begin
+                pair_luma[10 * pair +: 10] <= filtered;
+                pair_cb[10 * pair +: 10]   <= held_cb;
+                pair_cr[10 * pair +: 10]   <= held_cr;
+            end
         end
     end
 
