@@ -1,0 +1,129 @@
+Design review
+=============
+
+Before design work began, the plan (now the specification) was reviewed by reviewers who had no part in it
+and had only the requirements and the plan. Each fault below was shown with a failing case, and the plan was
+fixed before the RTL was written. DR-1 to DR-11 come from that review and DR-12 to DR-14 from a second review
+of the plan. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An engine finishes the last CTU of its row and starts its 22 write-back words at one slot in four.
+       With no command left for it and no valid output it counts as idle, its gate closes after 8 cycles with
+       two words written, and the next row waits for ever. A rec burst longer than 8 beats also closed the
+       gate.
+     - high
+     - Busy covers unfinished commands, pending write-back words, partly combined words, gathers in flight
+       and valid outputs. The gate opens on the level of rec{n}_valid.
+     - +test=gating (picture end with no further command for that engine, long rec bursts), +test=pictures
+   * - DR-2
+     - An engine gated off before rst_n falls sees no edge during reset and keeps a half-taken block. At
+       power-up the gates close before the engines are reset, and ref and chr valid stay unknown.
+     - high
+     - The synchronised core reset forces every partition gate open. The divider holds the clk_reg gate open
+       in a joint reset.
+     - +test=core_reset (gate closed when rst_n falls, then traffic), four-state reset simulation
+   * - DR-3
+     - CTU 1's first luma word 10 holds samples 120 to 131. Writing it whole needs CTU 0's samples 120 to 127,
+       which the engine no longer holds, so the row below gathers wrong samples. It recurs at every CTU edge
+       where 128c mod 12 is 8 or 4, in luma and chroma.
+     - high
+     - Tail register with the last luma and chroma word of the previous write-back. The last word of a range
+       is merged with the row g-1 samples already gathered.
+     - +test=edges (CTU columns 0 to 4, every gathered window against the model)
+   * - DR-4
+     - A 4:2:2 64x64 CCLM unit has a 32x64 chroma block of 2,048 down-sampled samples, but the banks hold
+       1,536. Cb waits for rows that Cr has not released, or Cr reads overwritten rows.
+     - high
+     - The banks are used as a ring and the down-sampler waits for the predictor, so rec{n}_ready can wait on
+       chr{n}_ready. The interface states this order.
+     - +test=formats (4:2:2 64x64 CCLM with chr{n}_ready low in bursts)
+   * - DR-5
+     - Two pictures of 512x512: engine 0 finishes row 0 of the first and starts row 0 of the second, and its
+       write-back to column 0 collides with row 2 of the first. A stream that sends row g+4 before row g ends
+       puts two rows on one engine, and row counts that restart at 0 mistake a finished row for an unstarted
+       one.
+     - high
+     - Row g+4 follows all of row g. The tracker counts rows across pictures. The last row of a picture does
+       not write back. Row 0 of the next picture waits for the previous picture's last row (see DR-12).
+     - Murphi models with a picture boundary, +test=pictures (pictures 4 and 6 CTUs wide, back-pressure on
+       the trailing engine)
+   * - DR-6
+     - A gather raised one cycle past the engine's slot waits three cycles for the slot and six more, nine
+       against the seven allowed.
+     - high
+     - Engines raise gathers only in their own slot phase, from a registered copy of the counter, so every
+       gather returns six cycles after its request.
+     - pipeline Murphi model (including an engine that acts a cycle after its slot). No bench run sees the
+       gather latency directly.
+   * - DR-7
+     - 4:2:0 64x64 CCLM units with 12 lanes: 16 luma samples a cycle give 4 down-sampled samples, so chroma
+       cannot leave at 12 a cycle over a coding unit, and reading each sample once for Cb and once for Cr
+       halves the rate again.
+     - medium
+     - Lanes work in Cb and Cr pairs on one down-sampled sample. The stated rate holds while a block is
+       predicted, and the sustained rate, bounded by the rec port, is reported. 6 to 12 lanes stay allowed.
+     - +test=workload (chroma samples a cycle while predicting and over whole coding units)
+   * - DR-8
+     - The engine and top shares of the ref0_data budget add up only if both sets of registers are clocked
+       together. With the top tree's latency to u_cg_engine0 counted twice, the port paths and cmd_ready fail
+       above about 280 ps of insertion, and hold at FF with 0 ps minimum input delay is in nobody's budget.
+     - high
+     - Budgets count from the mean register arrival. The top tree reaches each partition pin early by the
+       partition's insertion delay, and 250 ps of insertion is aimed at. Hold delay cells go in the west
+       strip.
+     - flat timing at SS and FF, sign-off clock check on port registers. Needs routed partitions.
+   * - DR-9
+     - rec0_ready formed from the tracker's enable in the north-east travels about 420 um (about 190 ps at
+       SS) to the west edge and fails its 40% budget above about 180 ps of insertion.
+     - high
+     - A copy of each gate enable is registered in the west strip beside its rec{n}_ready port and ANDed
+       there.
+     - placed and routed timing of rec{n}_ready at the top. Needs a routed top.
+   * - DR-10
+     - 16-deep FIFOs and the channel registers make about 4,900 flops, half of the top's 10,000 cells, while
+       the line buffer as organised holds 4,000 to 6,000 cells, so the total falls short of 118,000.
+     - medium
+     - Dispatch FIFOs of 8. CCLM_LANES is chosen after the first synthesis to bring the placed total nearest
+       118,000, and the planned sizes follow the measured counts. Nothing is added to reach a size.
+     - first synthesis with its lane trial and cell counts by unit and level (run record First synthesis)
+   * - DR-11
+     - Regions sized from DFFHQNx1 flops grow when scan swaps in SDFHx1 after the floorplan, about 220 um2 in
+       an engine, which lifts it from 54% to about 56.5%.
+     - medium
+     - Regions are derived with every flop at SDFHx1 area plus 8% for tree and repair buffers.
+     - floorplan check of placed utilisation in CI
+   * - DR-12
+     - The picture-boundary rule ignored the word shared by two CTU ranges. Word 21 holds luma samples 252 to
+       263, four of CTU 1's range and eight of CTU 2's. Row 0 of the next picture could destroy samples that
+       the previous picture's last row had not gathered, or have its own samples overwritten by the previous
+       picture's second-last row.
+     - high
+     - Row g writes back CTU c only after row g-1 has gathered range c+1 or finished its gathers.
+     - Murphi models (the weaker rule fails in them), +test=pictures
+   * - DR-13
+     - A PICTURE command changed the shadow configuration (format, width) under the previous picture's
+       unfinished rows. A register reset did the same through the default values.
+     - high
+     - The configuration is stamped into each CTU command at dispatch, so a row keeps its picture's
+       configuration.
+     - +test=pictures, +test=reg_reset
+   * - DR-14
+     - Core reset raised rec{n}_ready on a gated engine, because the gate enable and its west-strip copy were
+       both forced open while the engine's registered reset took effect two cycles later. Beats were accepted
+       during reset.
+     - high
+     - The copy is held at 0 while the synchronised core reset is asserted. Only the gate enable is forced
+       open.
+     - +test=core_reset
+
+The runs +test=idle and +test=registers cover the idle limit and the register map, which no finding
+concerns.

@@ -1,0 +1,803 @@
+Pitaya-IPR specification
+========================
+
+Pitaya-IPR is the cross-component linear model (CCLM) and intra reference line manager of the VVC decoder in
+an 8K TV SoC. Four engines each serve one CTU row in wavefront order. For every block an engine builds the
+luma reference array (with substitution and [1 2 1] filtering) and, where the block is coded with CCLM,
+predicts its chroma from the down-sampled luma. The engines share a one-row line buffer that holds the bottom
+luma and chroma rows of the CTU row above, reached through a bank-select and rotate crossbar in a partition of
+its own. The top holds dispatch, the wavefront tracker, output merge and the registers. The block is built in
+ASAP7 and closed at 1.10 GHz (909 ps), then raised to 1.15 GHz (870 ps) by timing ECO on the signed-off
+databases.
+
+What is seen at the ports and registers, including the exact reference array and CCLM arithmetic, is in the
+interface specification. This document gives the structure, the clocking and the floorplan, and
+derives the main sizes and margins.
+
+Targets
+-------
+
+The limits stand in the sign-off limits files of each level (signoff/pitaya_top.limits.toml,
+signoff/pitaya_engine.limits.toml and signoff/pitaya_linebuf.limits.toml). A target that sign-off does not
+measure is checked by a script of our own, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Target
+     - Value
+     - Held by
+   * - Core clock
+     - 909 ps (1.10 GHz) at SS, 0.63 V, 100 C, 5% OCV, hold also at FF. 870 ps (1.15 GHz) after the ECO
+     - sign-off timing at every level, ECO configuration
+   * - Register clock
+     - clk divided by 2 in the block, synchronous to clk (1,818 ps)
+     - sign-off timing (top)
+   * - Scan shift
+     - 100 MHz (10 ns in the shift and capture modes)
+     - sign-off timing, scan shift simulation
+   * - Uncertainty
+     - setup 3% of the period (27.3 ps at 909 ps), hold 8 ps
+     - sign-off timing
+   * - Port delays, base and raised
+     - cmd 455 and 435 ps, rec 364 and 348 ps, ref and chr 409 and 391 ps, AXI4-Lite half the clk_reg period
+     - sign-off timing (top), flat timing script
+   * - Reference throughput
+     - 17 cycles for the 257 samples of a 64x64 block
+     - bench goal (top)
+   * - SLVT share
+     - at most 35% of cells, 25% planned at 1.10 GHz
+     - SLVT share script
+   * - Idle power
+     - standard-cell power idle at most 15% of full load
+     - idle power script on the idle and workload runs
+   * - Utilisation
+     - engine 54%, line buffer 46%
+     - floorplan check
+   * - Channels
+     - at most 12 um between partitions
+     - floorplan check
+   * - Routing layers
+     - partitions to M6, top to M7
+     - sign-off layout, floorplan check
+   * - Static IR drop
+     - 2% per rail, 1% in each partition and 1% in the top, with each fakeram_256x128 at 4 mW and each smaller
+       macro at 2 mW (estimates)
+     - sign-off power grid at each level, IR sum script
+   * - Size
+     - about 118,000 placed cells and 40 SRAMs
+     - first synthesis, run table
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 11 11 32
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - First synthesis
+     - Macros and units
+   * - top
+     - pitaya_top
+     - 1
+     - 12,000
+     - 11,180
+     - u_dispatch, u_tracker, u_merge, u_regs, u_divider, u_cg_reg, u_cg_engine0 to u_cg_engine3, u_cg_linebuf,
+       u_sync_rst, u_sync_reg_rst, u_strip, u_channel
+   * - engine
+     - pitaya_engine
+     - u_engine0 to u_engine3
+     - 22,000 each
+     - 28,389 each
+     - 4 fakeram7_128x64, 4 fakeregfile_64x64. u_ctrl, u_nbr, u_ref, u_ds, u_model, u_pred
+   * - line buffer
+     - pitaya_linebuf
+     - u_linebuf
+     - 6,000
+     - 2,835
+     - 8 fakeram_256x128 (u_bank0 to u_bank7), bank select, rotate, request pipeline
+
+The engine is hardened once and placed four times. Each level has its own sign-off configuration named after
+its module. The requirements estimate 22,000 cells for an engine, 20,000 for the line buffer and 10,000 for
+the top, 118,000 placed in all. The line buffer as organised here (one access a cycle, one bank select, one
+rotate) comes to about 6,000 cells and the top to about 12,000. The size parameter is CCLM_LANES (even, 6 to
+12, 8 planned), set after the first synthesis so that the placed total comes nearest 118,000. No logic is
+added to reach a size.
+
+CCLM_LANES is 6. In the second run of the first synthesis (run record First synthesis) every accepted lane
+count overshoots the estimate. Six lanes come nearest, at 145,614 cells placed (an estimate from the engine's
+growth in placement at 8 lanes), against 150,390 measured at 8 lanes. The table's synthesised counts are
+those of that run at 6 lanes, without macros. The engine is 1.3 times its plan, and the line buffer less than
+half of it.
+
+Every SRAM sits behind a wrapper (pitaya_sram_128x64, pitaya_rf_64x64, pitaya_sram_256x128) with a simulation
+model of our own, because the kit's models are empty or have other ports. Clock gates sit behind
+pitaya_clock_gate (ICGx1_ASAP7_75t_R or larger) and synchronisers behind pitaya_sync.
+
+Data flow
+---------
+
+The parser sends one command stream. Dispatch decodes it, stamps each CTU command with its picture's
+configuration and queues it for the engine of its global row. An engine takes a CTU command, and for a CTU
+below the first row of its picture gathers the above-right range of the row above from the line buffer before
+its first block. For each block it then:
+
+1. builds the reference array from its neighbour store and sends it on ref{n}, 16 samples a cycle,
+2. takes the block's luma on rec{n}, writes the nearest rows and columns into the neighbour store and, for a
+   CCLM block, down-samples it into the down-sampled luma banks,
+3. derives the CCLM model from four neighbour pairs and predicts chroma on chr{n}, CCLM_LANES samples a cycle,
+4. takes the block's reconstructed chroma on rec{n}.
+
+When the last block of a CTU is done, the engine writes the CTU's bottom luma and chroma rows back to the line
+buffer for the row below, unless its row is the last of the picture. The tracker lets an engine gather or
+write back only when the rules of Write-back and wavefront allow it. Merge counts the completed blocks and
+pictures for the registers.
+
+Rates. The reference array of a 64x64 block is 257 samples, 17 beats. The down-sampler runs at the rec port's
+16 luma samples a cycle, which gives 4 down-sampled positions (8 chroma samples) a cycle in 4:2:0 and 8 (16
+samples) in 4:2:2. The CCLM lanes work in Cb and Cr pairs on one down-sampled sample, so the 6 lanes bound the
+rate while a block is predicted, in both formats. Over a whole coding unit the chroma rate is bounded by the
+rec port, and the workload run reports both rates.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 20 26
+
+   * - Clock
+     - Source
+     - Period
+     - Used by
+   * - clk
+     - port
+     - 909 ps (870 after the ECO)
+     - everything but the register file
+   * - clk_reg
+     - u_cg_reg beside u_divider, on clk, enabled by the divider toggle in alternate cycles
+     - 1,818 ps
+     - AXI4-Lite slave and register file
+
+clk_reg is a generated clock on the gate's output (u_cg_reg/u_icg/GCLK). It shares every rising edge with clk
+and is high for clk's high phase only, so paths between the two are synchronous and timed. The partition
+clocks come from u_cg_engine0 to u_cg_engine3 and u_cg_linebuf. They stay clk in the SDC, and every partition
+names its clock port clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk 909 ps, clk_reg 1,818 ps
+   * - shift
+     - 1
+     - 1
+     - clk 10 ns. test_mode drives every gate's test enable, so clk_reg equals clk and is not created.
+   * - capture
+     - 1
+     - 0
+     - as shift
+
+Setup is closed at SS, hold at SS and FF and power at TT. Derates are 5% early and late, and 10% on the SRAMs,
+which have only a typical view.
+
+rst_n resets the core domain and reg_rst_n the register domain. Each passes a two-stage pitaya_sync on clk
+(u_sync_rst, u_sync_reg_rst) and then acts as a synchronous reset, because the kit's scan flops have no
+asynchronous reset. The register domain's reset comes from a synchroniser on clk and is registered again on
+clk_reg, so the AXI4-Lite handshake outputs change only at clk_reg edges. A 4-cycle minimum on the port gives
+the domain two clk_reg edges in reset, the first to take the reset and the second to act on it.
+
+* The synchronised core reset forces every partition gate open, so an engine that was gated off sees edges
+  and is reset, and the gates start open after power-up. The west-strip copy of each engine's gate enable is
+  held at 0 meanwhile, so rec{n}_ready stays low although the gate is open. The engine registers its reset,
+  and beats taken before that register acted would otherwise be lost.
+* cmd_ready is gated with the synchronised core reset after its register, and every rec{n}_ready with the
+  strip's copy of it.
+* The divider toggle is reset only when both synchronised resets are asserted, and it then holds the clk_reg
+  gate open so that the register domain sees edges. Either reset alone leaves the divider running.
+* A register reset leaves the core running. The core reads CONFIG only when cmd accepts a PICTURE command,
+  and every CTU command carries the configuration of its own picture, so a register reset or a CONFIG write
+  never changes a row in flight.
+
+The behaviour of each reset alone and of both together is given in the interface specification, section
+Resets.
+
+Clock gating
+------------
+
+Intra engines idle through most inter pictures, so each partition has a clock gate at its clock root, enabled
+from the tracker. Engine n's gate opens while dispatch holds a command for it, while rec{n}_valid is high (the
+level, not the rise, taken from a register beside the port), while the engine is busy, while the core is in
+reset or while CONTROL.gate_override is set. It closes after 8 consecutive cycles with none of these. Busy
+covers a queued command or rec beat, a block in progress, a write-back word pending or staged, a loaded
+request register, a gather in flight or wanted, and an output beat or CCLM unit still busy. A gate therefore
+cannot close in the middle of the 22 to 24 write-back words that follow a row's last CTU. The line buffer's
+gate is open while any engine's is open.
+
+rec{n}_ready at the port is the engine's ready ANDed with a copy of the gate enable. The copy is a register in
+the west strip beside the port, loaded from the same next-state term as the gate. No beat is then taken while
+the clock is stopped, and the port path stays inside the strip. The tracker's enable would otherwise travel
+about 420 um from the north-east to the west edge.
+
+rec{n}_valid itself reaches the tracker through a register in the strip, so a stopped gate opens one cycle
+after rec{n}_valid rises. Taken straight from the port, the level crossed the die to the tracker and came back
+to the strip's copy within the port's budget, which placement could not meet. The strip also has its own
+synchroniser for rst_n, because the core's sits by the north pins, too far from rec0_ready. The two may
+assert or release one edge apart, which is safe because the engines register their reset and the enable
+copies follow the core's synchroniser.
+
+Gate enables are registered in the tracker and timed to the gates' clock pins, which lie ahead of the top's
+registers by the partition's insertion delay.
+
+Line buffer and gather
+----------------------
+
+Eight fakeram_256x128 hold one luma row and one interleaved chroma row of 7,680 samples each, at 12 samples a
+word (120 of 128 bits). Luma is words 0 to 639 and chroma words 640 to 1,279. Word w lives in bank w mod 8 at
+row w div 8. A 16-sample window at any offset touches at most three consecutive words, so three different
+banks, and a read returns it in one access.
+
+The line buffer makes one access a cycle, a window read or a whole-word write. The cycle's owner is given by
+the top's free-running 2-bit slot counter, so requests never contend. An engine loads its request register
+only in its own slot phase, taken from a registered copy of the counter, so request and launch are the same
+edge and no request waits for its slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Where
+     - Registered
+   * - 0
+     - engine
+     - request, in the engine's slot
+   * - 1
+     - top channel
+     - request with its owner
+   * - 2
+     - line buffer
+     - bank addresses, captured by the SRAMs (the request inputs are not registered in the line buffer)
+   * - 3
+     - line buffer
+     - three words after bank select
+   * - 4
+     - line buffer
+     - 16-sample window after the rotate
+   * - 5
+     - top channel
+     - response, beside the target engine
+   * - 6
+     - engine
+     - response
+
+Gather latency. A read returns six cycles after its request, one cycle within the seven that the wavefront
+allows. Without the slot phase a request raised one cycle past the engine's slot would wait three cycles more,
+nine in all.
+
+Bank-select stage. The SRAM's clock-to-output in the fakeram_256x128 Liberty view is 218 ps for every input
+slew and load. The library has only a typical corner (0.7 V, 25 C), so sign-off derates the macro by 10% to
+240 ps. From edge 2 to edge 3 this leaves 909 - 27 - 240 = 642 ps at 1.10 GHz, and 870 - 26 - 240 = 604 ps at
+1.15 GHz, for the route from the macro pins, the 8-to-1 select of each of the three words and the register's
+setup. The address inputs have 50 ps of setup (55 ps derated) at edge 2. These figures rest on the abstract,
+typical-only SRAM model and are estimates.
+
+Load. A CTU needs 16 window reads (its above-right range, 8 luma and 8 chroma windows) and 22 to 24 word writes
+(11 or 12 luma and chroma words). At one slot in four that is about 160 of the engine's cycles, against at
+least 1,536 cycles for the CTU's rec beats, so the slots are about 10% used.
+
+Write-back and wavefront
+------------------------
+
+The engine of global row g writes back the bottom luma and chroma rows of CTU c (128 samples each) as soon as
+CTU c is complete. It already holds the rest of row g-1 that it needs, the above-right range and the corner
+sample, in its neighbour store.
+
+128 is not a multiple of 12, so the end words of each CTU's range are shared with its neighbours (128c mod 12
+is 0, 8 or 4). Luma word 21, for example, holds samples 252 to 263, four of CTU 1's range and eight of CTU 2's.
+The engine keeps the last luma and chroma word of its previous write-back in a tail register and merges the
+first word of the next range from it. The last word of a range is merged with the row g-1 samples of the next
+range, which the engine gathered as its above-right. A first row of a picture has gathered nothing, so the
+part of that word that belongs to the next range is not defined until the range is written back.
+
+Rules, all in global rows:
+
+* The last row of a picture does not write back.
+* Row g gathers range k only when row g-1 has written back range k (and so ranges 0 to k), or has finished its
+  row.
+* Row g writes back CTU c only when row g-1 has gathered range c+1, or has finished its gathers. Inside a
+  picture the gather rule already ensures this. At a picture boundary it keeps row 0 of the next picture from
+  destroying samples that the previous picture's last row has not gathered, and keeps the previous picture's
+  second-last row from overwriting row 0's samples in the shared word.
+* Row g+4 starts only after every command of row g, so no engine holds two rows. An engine takes the CTU
+  command that starts its next row only when every write-back word of its current row has been issued and no
+  gather is in flight, so trk_row never moves on while the old row still owes the line buffer.
+* A range counts as written when the request for its last word is loaded, and as gathered when the response
+  to its last window is stored. The counts only rise, and 127 marks a row that has done all of them.
+
+The tracker keeps each engine's row as a 16-bit count that runs on across pictures, with its gathered and
+written-back ranges, so a finished row is never mistaken for one that has not started. Its conventions are in
+the interface specification, section Partition interfaces.
+
+Engine
+------
+
+Units, hardest first:
+
+1. cclm_model (u_model) derives alpha, beta and the shift k for Cb and Cr from four neighbour pairs by the
+   standard's min/max rule and its 16-entry division table. It runs once a chroma block and takes about 12
+   cycles after the fourth pair. alpha lies in -15 to 15, k in 0 to 13 and beta in -7,672 to 8,696, which
+   sets the widths of the predictor's operands.
+2. cclm_predict (u_pred) has CCLM_LANES lanes in Cb and Cr pairs, each clip(((luma * alpha) >> k) + beta)
+   with its own component's model, pipelined for 909 ps. A pair reads one down-sampled sample, so the banks
+   supply CCLM_LANES/2 samples a cycle.
+3. luma_downsample (u_ds) filters the block's luma for 4:2:0 (six taps, or five for collocated chroma) and for
+   4:2:2 (three taps, horizontal) at the rec port's rate, and owns the down-sampled luma banks.
+4. ref_builder (u_ref) assembles the 4S+1 samples, substitutes unavailable ones, filters where asked and
+   streams 16 samples a cycle.
+5. nbr_store (u_nbr) keeps the four nearest reconstructed rows and columns and the gathered above rows, and
+   reads and writes them as 16-sample windows.
+6. engine_ctrl (u_ctrl) decodes commands, sequences blocks, arbitrates the neighbour store, keeps the corner
+   and tail registers, and issues gathers and write-backs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 8 52
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - neighbour store
+     - fakeram7_128x64
+     - 4
+     - 512 words of four samples (40 of 64 bits), 16 lines of 32 word positions, a 16-sample window in one
+       access of the four banks
+   * - down-sampled luma
+     - fakeregfile_64x64
+     - 4
+     - 256 words of six samples (1,536 samples), write port with bit mask for the down-sampler, read port for
+       the predictor
+   * - line buffer
+     - fakeram_256x128
+     - 8
+     - 1,280 words of twelve samples, in the line buffer partition
+
+Down-sampled sample n of a block (n = yc*wc + xc) is in word n div 6, lane n mod 6, and word w is in bank w mod
+4 at row (w div 4) mod 64. The banks are used as a ring. The down-sampler writes word w only after the
+predictor has passed word w - 256, so a block of up to 1,024 samples never waits. A 4:2:2 chroma block of
+32x64 (2,048 samples) streams through the ring, and the down-sampler's rec{n}_ready then waits on the
+predictor, and so on chr{n}_ready.
+
+Neighbour store. A word holds four samples in bits 39:0, and bits 63:40 are written as 0. Every window the
+engine reads or writes starts at a multiple of four samples (block positions and sizes, gathered ranges at
+multiples of 128 and line-buffer words at multiples of 12), so every access is whole words, with no rotate
+and no merge, and fakeram7_128x64 needs no write mask. The store holds 2,048 samples, which is enough because
+gathered ranges are kept two deep and the corners that later blocks need are kept in registers.
+
+Position p of line L sits in bank (p + offset(L)) mod 4 at address 8L + p div 4. offset(L) is L mod 4 for
+lines 0 to 7, so that one position of four lines is one read, and 3 for lines 8 to 15, so that a window can
+run on from one line into the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Lines
+     - Content
+     - Position of a sample
+   * - 0 to 3
+     - luma top lines: the last four rows written in each column of the CTU, row y in line y mod 4
+     - x div 4
+   * - 4 to 7
+     - luma left lines: column x in line 4 + x mod 4, rows 0 to 127 of the CTU
+     - y div 4
+   * - 8, 9
+     - gathered luma ranges, range k in line 8 + k mod 2
+     - index in the range div 4
+   * - 10
+     - not used
+     -
+   * - 11
+     - chroma top line: the last chroma row written in each column, Cb at 2xc and Cr at 2xc+1
+     - interleaved index div 4
+   * - 12, 13
+     - chroma left column: Cb and Cr of the last chroma column of each block, chroma rows 2j and 2j+1 in one
+       word, rows 0 to 63 over the two lines
+     - yc div 2
+   * - 14, 15
+     - gathered chroma ranges, range k in line 14 + k mod 2
+     - interleaved index div 4
+
+The store makes one access a cycle: a row window of four positions (the part from position 32 on taken from a
+second line), the same window reversed for the left column of the reference array, which runs bottom-up, or
+a diagonal of one position in four lines. Writes carry an enable for each word. A read returns three cycles
+after its grant. Requests are granted in this order: the write of a gathered response (which cannot wait),
+reference reads, corner captures and CCLM reads, write-back source reads, and reconstruction writes (the
+rec port can be held off).
+
+* The above row of a block in the CTU's first block row is gathered range c running on into range c+1, so
+  the above-right of the last block column is one window read. Other blocks read top line 3 - d.
+* The left column is line 7 - d, read bottom-up. At x = 0 it still holds the previous CTU's column 127 - d at
+  every row not yet written.
+* Corners are captured into registers before a block's reconstruction overwrites them: the four samples
+  (x + S - 1 - d, y - 1 - d) for the next block of the row and, at x = 0, the four samples
+  (127 - d, y + S - 1 - d) for the first block of the next block row. In the first block row the corner is
+  above[S-1] of the previous first-row block, which the reference builder reports.
+* The write-back reads top line 3 (row 127) and the chroma top line, running on into gathered range c+1, and
+  the tail registers supply the leading samples of a first word shared with the previous range.
+
+The store relies on these orders, which engine_ctrl keeps:
+
+* A block's luma is taken only after its reference reads, corner captures and CCLM reads have been granted,
+  because its own writes overwrite those samples.
+* Range k is gathered into slot k mod 2 when pred_written allows it and k <= c+1, or k = c+2 once the first
+  block row of CTU c is finished and the write-back source reads of CTU c-1 are issued. The first block of
+  CTU c waits until ranges up to min(c+1, W-1) are stored.
+* In the first block row of CTU c+1, a block's luma and chroma writes wait until the write-back of CTU c has
+  read the samples up to x + S - 1.
+* No gather is launched while a reference array is read, and a reference stream starts only with no gather
+  in flight, so a 64x64 block streams its 17 beats back to back.
+
+The engine holds no more than the reference array and CCLM need. Above a CTU it has only the line-buffer row,
+columns 128c-1 to 128c+255. Inside the CTU row it has luma from four columns left and four rows above a block
+up to the CTU's right edge, and chroma from one row above and one column left of the chroma block. The
+reference model treats a read outside this as an error, and the generated cases never make one.
+
+Top
+---
+
+Dispatch decodes cmd_data and routes each CTU command and its BLOCK commands to the engine of its global row.
+The global row is the picture's row base plus r. The row base advances by the previous picture's height at
+each PICTURE command, so engine choice runs on across pictures and the last row of one picture and the first
+of the next sit on consecutive engines. A PICTURE command takes CONFIG in the cycle in which cmd accepts it and
+carries the value through the input stage, because the host may write CONFIG again while the command waits
+behind a stalled one. At decode dispatch loads it into its shadow configuration, and it stamps the shadow into
+every CTU command as it routes it.
+
+Dispatch takes commands into a two-entry input stage and holds a FIFO of 8 commands for each engine. A
+queue entry is 44 bits (a CTU flag, the 26-bit stamp and command bits [16:0]), and the engine command is
+rebuilt from it. Each engine's command input is driven from a register that holds a copy of its oldest entry.
+A command for a full FIFO waits in the input stage, and cmd_ready falls only when a second command waits
+behind it, after 10 commands for a stalled engine.
+Depth 8 covers the cycles that a command spends between the port and a
+waking engine (cmd_ready and the gate enable are registered, and the clock gate adds its latch) and holds a
+whole CTU of 64x64 blocks (one CTU and four BLOCK commands) with room for the start of the next. No practical
+depth holds a CTU of small blocks (1,025 commands for 4x4), so a deeper FIFO would not stop a busy engine from
+holding back the stream, and 16 entries would double the top's storage (2,048 more flops).
+
+The tracker keeps each engine's row, gathered ranges and written-back ranges, gives each engine its
+predecessor's counts, runs the slot counter and drives the partition clock gates. Merge counts blocks for each
+engine and picture and reports picture completion and errors. The register file is an AXI4-Lite slave on
+clk_reg (see the interface specification, section Registers).
+
+Floorplan
+---------
+
+The outline is a tall rectangle of 1.4:1. The engines are strung down the west edge, facing the decoder's
+reconstruction, with engine 0 at the south. The line buffer fills the south of the east column and the top
+logic its north, next to the command and AXI4-Lite ports on the north edge. A channel of the top runs between
+the columns at full height and carries the request and response buses.
+
+::
+
+        north: cmd, s_axil, clocks, resets, test
+      +--+--------------+--+-----------+
+      |  |   engine 3   |  | top logic |
+      |w +--------------+ c+-----------+
+      |e |   engine 2   | h|           |
+      |s +--------------+ a|   line    |
+      |t |   engine 1   | n|  buffer   |
+      |  +--------------+ n|           |
+      |  |   engine 0   | e|           |
+      +--+--------------+-l+-----------+
+
+Sizes. Scan flops are swapped in after the floorplan, so every flop is counted at the area of SDFHx1
+(0.3645 um2, against 0.2916 um2 for DFFHQNx1), and the cell area then gets 8% for the clock tree and repair
+buffers. Macros count at their LEF outlines, and utilisation counts cells, taps and macros over the core.
+The first cut assumed 0.11 um2 a cell and the planned cell counts. The table below is derived from the first
+run of the first synthesis (run record First synthesis) at CCLM_LANES = 8, counting standard cells only. It
+has not been derived again for 6 lanes, which take about 4% of the engine's cells away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * -
+     - engine
+     - line buffer
+     - top (own)
+   * - cells
+     - 30,823
+     - 2,826
+     - 10,464
+   * - flops
+     - 5,749
+     - 450
+     - 2,705
+   * - cell area, flops at SDFHx1
+     - 4,657.5 um2
+     - 432.2 um2
+     - 1,686.9 um2
+   * - with 8%
+     - 5,030.1 um2
+     - 466.8 um2
+     - 1,821.8 um2
+   * - macros
+     - 2,380.9 um2
+     - 11,235.8 um2
+     -
+   * - utilisation target
+     - 54%
+     - 46%
+     -
+   * - core needed
+     - 13,724 um2
+     - 25,440 um2
+     -
+   * - core chosen
+     - 162.00 x 84.78 um (53.96%)
+     - 89.64 x 283.77 um (46.01%)
+     -
+   * - die
+     - 164.16 x 86.94 um
+     - 91.80 x 285.93 um
+     - 276.048 x 386.91 um
+
+The engine came out 1.4 times its planned 22,000 cells at about 0.14 um2 a cell (flops are 19% of its cells),
+so it grows from the first cut's 120 x 74 um. The line buffer is well below its planned 6,000 cells, and its
+eight SRAMs set its size. A partition's core keeps 1.08 um (four rows) from its die edge for the pins. Die
+widths are whole sites (0.054 um) and heights whole rows (0.27 um).
+
+Outline. From west to east the top holds a 0.54 um core margin, the 5 um port strip, a 1 um halo, an engine,
+the 12 um channel, the line buffer and a 1.62 um margin. The engine column holds four engines and three
+12 um channels with a halo at each end. With the engine's core area fixed, the 1.4:1 outline gives
+
+* width = engine width + 112 um,
+* height = 4 x engine height + 39.1 um,
+
+and so an engine of 164.16 x 86.94 um and an outline of 276.048 x 386.91 um (1,433 rows, 1.402:1). The line
+buffer takes 285.93 um of the east column from the south, which leaves 98 x 94 um north of it for dispatch,
+the tracker, merge and the registers. The top's own cells (1,822 um2) also use the channel and the strip.
+The channels come out at 11.988 um, because partitions with M4 pins on the 0.048 um grid are placed on the
+track below.
+
+Macros. Every SRAM has its pins on its left edge on M4, so the macros stand in back-to-back pairs: the west
+one mirrored (MY) with its pins facing east, the east one in R0 facing west, and a spine of logic between
+them. No macro is turned a quarter.
+
+* Engine: the four fakeram7_128x64 of the neighbour store line the north edge in two pairs with 10 um spines,
+  from 16 um east of the west edge, where the reconstruction port and the reference builder use them. The
+  four fakeregfile_64x64 of the down-sampler line the south edge in the same way. The east half is left to
+  engine_ctrl and the gather interface, beside the east pins.
+* Line buffer: eight 84 um banks do not fit one column of 286 um, so they stand in two rows of four, flush
+  with the south and north edges of the core, each row as two pairs with 10 um spines. The 112 um band
+  between the rows holds the decode, bank select and rotate beside the west pins.
+* Rows are cut 2 um around every SRAM and 1 um around every partition at the top, and the macro placement
+  halo is the same. A wider halo put blockages over the spines, the strip and the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Pins
+     - west edge
+     - east edge
+     - north edge
+   * - engine
+     - rec_*, ref_*, chr_*, each stream grouped and in order
+     - cmd_*, lb_req_*, lb_rsp_*, trk_*, pred_*, busy, blk_done, pic_done, slot, clk, rst_n, scan_*
+     -
+   * - line buffer
+     - every port, in the band between the bank rows
+     -
+     -
+   * - top
+     - rec{n}_*, ref{n}_*, chr{n}_* beside engine n
+     -
+     - cmd_*, s_axil_*, clk, rst_n, reg_rst_n, test_mode, scan_*
+
+Signal pins are on M4 on the west and east edges and on M5 on the north edge. Partitions route to M6 and the
+top to M7. No channel between partitions is wider than 12 um, and the floorplan check holds every level to
+these rules.
+
+Timing across boundaries
+------------------------
+
+Every partition port is registered inside its partition (the line buffer's request inputs go to the SRAM
+pins, which register them), and every top-level path crosses at most one partition edge.
+
+For a die port the top keeps 40 ps for the port buffer and the strip wire, and the engine gets the rest. A
+path between the top's registers and a partition's is split by the share that each side's logic needs. Every
+figure is an external delay in the partition's SDC, counted from the partition's own mean register arrival,
+and is rounded up to the next ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Partition ports
+     - Top's share
+     - 909 ps
+     - 870 ps
+   * - engine rec (die rec{n} at 40%)
+     - 40% + 40 ps
+     - 404 ps
+     - 388 ps
+   * - engine ref, chr (die ref{n}, chr{n} at 45%)
+     - 45% + 40 ps
+     - 450 ps
+     - 432 ps
+   * - engine cmd, slot, lb_*, trk_*, pred_*, busy, blk_done, pic_done
+     - 70%
+     - 637 ps
+     - 609 ps
+   * - line buffer req_* (top channel register to SRAM pins)
+     - 25%
+     - 228 ps
+     - 218 ps
+   * - line buffer rsp_* (to the channel register beside each engine)
+     - 75%
+     - 682 ps
+     - 653 ps
+   * - rst_n of every partition
+     - 50%
+     - 455 ps
+     - 435 ps
+
+The top's side of the engine ports carries the longest wires of the top. Dispatch and the tracker sit in the
+north-east, about 300 um of buffered wire (150 to 190 ps at SS) from engine 0's east pins, and the channel adds
+its owner select. The engine's ends are short because its east pins face the channel and its input and output
+registers sit beside them, so it keeps 30% of the period. The line buffer keeps 75% on its request inputs,
+which pass the bank decode and fan out to the eight banks before the SRAM address setup (55 ps derated). Its
+responses travel up to about 200 um north to the channel register beside engine 3, so the top takes 75% of
+that path. The synchronised core reset crosses the top to five partitions and then fans out through each
+partition's buffer tree, so each side of it gets half the period. Scan ports get half the mode's period in
+each partition.
+
+The split holds only if the engines' registers and the top's are clocked together. The top's tree therefore
+reaches each partition's clock pin earlier than its own registers by the partition's insertion delay, taken
+from the partition's timing views. The root sits at the channel's mid-height, and we aim at 250 ps of
+insertion at SS, top and partition together. Port budgets count from the mean clock arrival at the port
+registers, so the insertion itself is not part of them.
+
+Inputs have a minimum delay of 0, so hold at FF on the port paths is met by delay cells in the west strip,
+which keeps room for them. Flat timing across the hierarchy is checked by our own script, because sign-off times
+the top with the partitions' Liberty views and does not check that the levels' budgets match.
+
+Power
+-----
+
+Each partition has its own grid with its supply pins on M6, and the top's M7 straps come down onto them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 40 20
+
+   * - Level
+     - Rails
+     - Straps
+     - Supply pins
+   * - partitions
+     - M1, M2
+     - M5 0.12 um and M6 0.288 um, both at a 5.4 um pitch
+     - M6
+   * - top
+     - M1, M2 in its own rows
+     - M5 and M6 as the partitions in its own area, M7 0.544 um at 10.8 um over the whole die
+     - M7
+
+The SRAMs' M4 supply stripes are joined to the M5 straps by a macro grid, and at the top a macro grid over
+each partition joins the M7 straps to the partition's M6 pins. The M6 to M7 vias are placed at a cut pitch of
+0.078 um (cuts 46 nm apart against the rule's 45 nm), because the stock pitch put them 34 nm apart.
+
+The static IR-drop limit of 2% per rail is shared as 1% in each partition and 1% in the top, because the drops
+add. The SRAM power for this is 4 mW for each fakeram_256x128 and 2 mW for each smaller macro (estimates),
+32 mW in the line buffer and 16 mW in each engine.
+
+Idle standard-cell power must be at most 15% of full load. It is measured on the testbench's idle and workload
+runs, and the partition clock gates are there to meet it.
+
+SLVT is at most 35% of cells. We plan for 25% at 1.10 GHz. An ECO round touches at most 3% of a partition's
+instances, so even if every touched cell became SLVT the share would stay at or below 28%, and the rest of the
+margin covers the cells that repair adds.
+
+Scan
+----
+
+There are twelve chains, two in each engine, two in the line buffer and two in the top, one of the top's
+flops on clk and one of those behind u_cg_reg. Each chain lies behind one clock gate, so it needs no lockup
+latch, and the top wires the partition chains straight to scan_in and scan_out.
+
+After the floorplan every flop but the reset synchronisers becomes SDFHx1, x2 or x3 of the same threshold.
+After the first global placement the chains are stitched in nearest-neighbour order, the two of a partition
+as the two halves of one path from the edge of its scan pins. SDFH has only QN, so every stage inverts, and
+the scan shift simulation expects that.
+
+ECO to 1.15 GHz
+---------------
+
+The raise serves a 4:2:2 broadcast profile, and both revisions ship. It is made in timing ECO rounds on the
+signed-off databases with sizing, Vt swaps, buffers and cell moves. RTL, flops, floorplan, pins, macros and
+clock gates stay as they are, and clock buffers may be resized but the tree is not rebuilt. Each round touches
+at most 3% of any partition's instances and stays equivalent to the frozen RTL.
+
+* Periods and port delays are SDC variables, the port delays as shares of the period, so the ECO uses the same
+  SDC at 870 ps. The engine's boundary figures are the die port's share plus the top's 40 ps.
+* A register-to-register path loses 39 ps of period and gains 1.2 ps of uncertainty, so a path with less than
+  about 38 ps of setup slack at 909 ps fails at 870 ps. Base closure keeps setup slack, SLVT share and
+  utilisation in reserve for that.
+* The SLVT cap and the idle limit hold at the new clock.
+
+Line-buffer ordering
+--------------------
+
+Four engines share one row, so the order of write-backs and gathers is the line manager's main job. It was
+model-checked in Murphi before the tracker and line-buffer RTL: one model of the tracker's messages and one of
+the gather pipeline edge by edge, at two engines, three CTU columns and two pictures of two rows, the smallest
+size at which requests collide and a picture boundary occurs, and at three and four engines as well. The
+models, their runs, what they leave out and the bench tests drawn from them are in the document Line buffer
+ordering. make model runs them outside CI.
+
+Every configuration passes with the rules of Write-back and wavefront, and each deliberate fault fails with
+its own message. The findings:
+
+* The weaker picture-boundary rule (row 0 of a picture writes back CTU c once the previous picture's last row
+  has gathered range c) destroys data in the shared words 10 and 21. With three engines it also lets the
+  previous picture's second-last row put its samples over row 0's. The rule with range c+1 is safe.
+* The write-back wait binds only at a picture's first row. Elsewhere the gather rule implies it, so the
+  uniform rule costs nothing.
+* The tail-register merge is needed. The above-right merge of a range's last word has no observable effect,
+  because the only reader of those samples gathered them before. It is kept in the design as built.
+* trk_row moves to the next row only after the current row's last write-back word is issued. Otherwise the
+  successor takes a predecessor on a later row as all done and gathers the last range before it is written.
+* A range counts as written no earlier than the launch of its last word, and as gathered no earlier than the
+  launch of its last window. Windows advance 16 samples a slot and words 12, so a reader released at the first
+  word would overtake the writer.
+* The all-done value (127) passes the write-back comparison of the last column. A count that stopped at W
+  would need an explicit all-done clause.
+* Each engine requests only in its slot, and a window's offset is taken from 128c mod 12.
+
+The models leave out the chroma row (same geometry and rules), the engines' internals, the dispatch FIFOs, one
+engine's prefetch of range c+2 during its own write-back, and the tracker's two register stages between trk_*
+and pred_*. After a row change the engine therefore ignores pred_* for three cycles, until the view for its
+new row has arrived, and that guard is outside the models. Resets, clock gating, the 16-bit row wrap,
+pictures of one row and widths other than 3 and 4 CTUs are not modelled either.
+
+Decisions
+---------
+
+* Engines are chosen by the global row, which runs across pictures, and the command contract is stated in
+  global rows.
+* For r > 0 a CTU's commands follow those of CTU (g-1, min(c+1, W-1)), which also orders the rows of a
+  picture one CTU wide.
+* The configuration is stamped into each CTU command at dispatch, and a row keeps its picture's configuration
+  to the end.
+* A PICTURE command takes CONFIG in the cycle in which cmd accepts it.
+* A PICTURE command with a bad configuration is dropped, apart from ERROR.bad_config and its count in
+  COMMANDS.
+* CONFIG carries the collocated flag and the picture height as well as the chroma format and width, so that
+  dispatch can mark the first and last rows of a picture.
+* A CTU is coded as a uniform grid of blocks of one size, given in its CTU command, and each block is one BLOCK
+  command with its reference line, filter flag and CCLM flag.
+* Row g writes back CTU c only after row g-1 has gathered range c+1 or finished its gathers.
+* While the core is in reset every partition gate is forced open and the west-strip enable copies are held at
+  0.
+* The line buffer's request inputs go straight to the SRAMs, which act as the request register.
+* The down-sampled luma banks are a ring of 256 words, so a 4:2:2 64x64 block streams through them.
+* The neighbour store holds four samples a word, so every access is whole words, and keeps two gathered
+  ranges.
+* The block's own luma is padded by replication inside the block for down-sampling, and only one luma row
+  above is used at a CTU's top edge.
