@@ -1,10 +1,10 @@
 Design review
 =============
 
-Before design work began, the plan (now the specification) was reviewed by reviewers who had no part in it
-and had only the requirements and the plan. Each fault below was shown with a failing case, and the plan was
-fixed before the RTL was written. DR-1 to DR-11 come from that review and DR-12 to DR-14 from a second review
-of the plan. No requirement was eased.
+The plan (now the specification) was reviewed before design work began, from the requirements and the
+plan alone. Each fault below was shown with a failing case, and the plan was fixed before the RTL was
+written. DR-1 to DR-11 come from that review, DR-12 to DR-14 from a second review of the plan, and later
+rows from our own runs. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +124,22 @@ of the plan. No requirement was eased.
      - The copy is held at 0 while the synchronised core reset is asserted. Only the gate enable is forced
        open.
      - +test=core_reset
+   * - DR-15
+     - The first placement of the top: rec{n}_valid enters at the west edge, crosses to the tracker in the
+       north-east for the gate's next-state term, and comes back west to the strip's enable copy, two
+       crossings of the die in one cycle (-75 ps at global placement). The fix of DR-9 covered only the
+       ready path.
+     - medium
+     - rec{n}_valid is registered in the west strip before it enters the gate's next-state term, so a
+       stopped gate opens one cycle after rec{n}_valid rises. No beat is taken early, because rec{n}_ready
+       is the engine's ready ANDed with the copy.
+     - +test=gating, +test=core_reset; placed timing of the top (run record "Top timing in the RTL")
+   * - DR-16
+     - A PICTURE command waiting behind a stalled BLOCK took the CONFIG register only when it reached the
+       decode register, so a CONFIG write made after the port handshake changed the picture's format.
+     - high
+     - The command carries the CONFIG value of the cycle in which it was accepted at the port.
+     - +test=pictures (CONFIG rewritten right after each PICTURE)
 
 The runs +test=idle and +test=registers cover the idle limit and the register map, which no finding
 concerns.

@@ -31,27 +31,26 @@ module pitaya_dispatch (
 
     // INPUT SKID BUFFER
     // Only the opcode and bits [16:0] carry information; the rest is reserved.
-    // A PICTURE carries the configuration it took at the port in those bits.
+    // A PICTURE takes the CONFIG register as it stands in the cycle the command
+    // is accepted, because the host may write CONFIG again while the command
+    // still waits behind a stalled one. Every command takes a copy of CONFIG,
+    // so the opcode stays off the data path from the port.
     reg        main_valid;
     reg [3:0]  main_op;
     reg [16:0] main_fields;
+    reg [15:0] main_config;
     reg        skid_valid;
     reg [3:0]  skid_op;
     reg [16:0] skid_fields;
+    reg [15:0] skid_config;
     reg        accepted_q;
 
     wire        accept;
     wire        main_free;
-    wire        port_is_picture;
-    wire [16:0] port_fields;
+    wire [15:0] port_config;
 
     assign accept = cmd_valid & ~skid_valid;
-
-    // A PICTURE takes the CONFIG register as it stands in the cycle the command
-    // is accepted, because the host may write CONFIG again while the command
-    // still waits behind a stalled one.
-    assign port_is_picture = (cmd_data[63:60] == OP_PICTURE);
-    assign port_fields = port_is_picture ? {1'b0, picture_height, picture_width, collocated, chroma_format} : cmd_data[16:0];
+    assign port_config = {picture_height, picture_width, collocated, chroma_format};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -69,17 +68,18 @@ module pitaya_dispatch (
         end
     end
 
+    // The data registers load whenever their slot is free and leave cmd_valid
+    // to the valid flags above.
     always @(posedge clk) begin
-        if (main_free && skid_valid) begin
-            main_op <= skid_op;
-            main_fields <= skid_fields;
-        end else if (main_free && accept) begin
-            main_op <= cmd_data[63:60];
-            main_fields <= port_fields;
+        if (main_free) begin
+            main_op <= skid_valid ? skid_op : cmd_data[63:60];
+            main_fields <= skid_valid ? skid_fields : cmd_data[16:0];
+            main_config <= skid_valid ? skid_config : port_config;
         end
-        if (!main_free && accept) begin
+        if (!main_free && !skid_valid) begin
             skid_op <= cmd_data[63:60];
-            skid_fields <= port_fields;
+            skid_fields <= cmd_data[16:0];
+            skid_config <= port_config;
         end
     end
 
@@ -143,10 +143,10 @@ module pitaya_dispatch (
     wire [5:0] picture_width_taken;
     wire [7:0] picture_height_taken;
 
-    assign picture_chroma_format = main_fields[0];
-    assign picture_collocated = main_fields[1];
-    assign picture_width_taken = main_fields[7:2];
-    assign picture_height_taken = main_fields[15:8];
+    assign picture_chroma_format = main_config[0];
+    assign picture_collocated = main_config[1];
+    assign picture_width_taken = main_config[7:2];
+    assign picture_height_taken = main_config[15:8];
 
     assign picture_apply = main_done & main_is_picture;
     assign config_bad = (picture_width_taken == 6'd0) | (picture_width_taken > MAX_WIDTH) | (picture_height_taken == 8'd0);
@@ -209,8 +209,6 @@ module pitaya_dispatch (
     reg [3:0]  push;
     reg [3:0]  pop;
     reg [3:0]  count_next [0:3];
-    reg [3:0]  head_from_decode;
-    reg [3:0]  head_from_queue;
 
     always @(*) begin : queue_control
         integer engine;
@@ -218,8 +216,6 @@ module pitaya_dispatch (
             push[engine] = main_valid & main_queued & ~fifo_full[engine] & (target == engine[1:0]);
             pop[engine] = fifo_nonempty[engine] & engine_cmd_ready[engine] & engine_clock_enable[engine];
             count_next[engine] = fifo_count[engine] + {3'd0, push[engine]} - {3'd0, pop[engine]};
-            head_from_decode[engine] = push[engine] & (~fifo_nonempty[engine] | (pop[engine] & (fifo_count[engine] == 4'd1)));
-            head_from_queue[engine] = pop[engine] & (fifo_count[engine] > 4'd1);
         end
     end
 
@@ -256,25 +252,18 @@ module pitaya_dispatch (
     end
 
     // ENGINE COMMANDS
-    // Each engine is driven from a register that holds a copy of its oldest
-    // entry, so the read multiplexer stays out of the path to the engine.
+    // Each engine reads its oldest entry straight from the storage, selected
+    // by its registered read pointer. The decode and its row adder stay out of
+    // the path to the engine, and the engine's cmd_ready only moves pointers.
+    // The entry at the read pointer of an empty queue is reloaded every cycle,
+    // which is harmless because cmd_valid is low then.
     reg [43:0]  head [0:3];
     reg [255:0] engine_data;
-
-    always @(posedge clk) begin : head_registers
-        integer engine;
-        for (engine = 0; engine < 4; engine = engine + 1) begin
-            if (head_from_decode[engine]) begin
-                head[engine] <= queue_entry;
-            end else if (head_from_queue[engine]) begin
-                head[engine] <= queue[{engine[1:0], read_pointer[engine] + 3'd1}];
-            end
-        end
-    end
 
     always @(*) begin : engine_format
         integer engine;
         for (engine = 0; engine < 4; engine = engine + 1) begin
+            head[engine] = queue[{engine[1:0], read_pointer[engine]}];
             // opcode 2 for a CTU, 3 for a BLOCK
             engine_data[64*engine +: 64] = {3'b001, head[engine][43], head[engine][42:17], 17'd0, head[engine][16:0]};
         end

@@ -21,19 +21,39 @@ module pitaya_merge (
     output wire [1:0]   error_set
 );
 
+    // COMPLETION INPUTS
+    // The pulses come from engines up to the die's height away, so they are
+    // registered on arrival. The picture pulses are then summed into a
+    // register of their own, so each counter's carry chain has a whole cycle.
+    reg [3:0] block_done_q;
+    reg [3:0] picture_done_q;
+    reg [2:0] pictures_now;
+    reg [2:0] picture_sum;
+
+    always @(*) begin : picture_adder
+        integer engine;
+        picture_sum = 3'd0;
+        for (engine = 0; engine < 4; engine = engine + 1) begin
+            picture_sum = picture_sum + {2'd0, picture_done_q[engine]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            block_done_q <= 4'd0;
+            picture_done_q <= 4'd0;
+            pictures_now <= 3'd0;
+        end else begin
+            block_done_q <= block_done;
+            picture_done_q <= picture_done;
+            pictures_now <= picture_sum;
+        end
+    end
+
     // COUNTERS
     reg [31:0] picture_count;
     reg [31:0] command_count;
     reg [31:0] block_count [0:3];
-    reg [2:0]  pictures_now;
-
-    always @(*) begin : picture_sum
-        integer engine;
-        pictures_now = 3'd0;
-        for (engine = 0; engine < 4; engine = engine + 1) begin
-            pictures_now = pictures_now + {2'd0, picture_done[engine]};
-        end
-    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -52,7 +72,7 @@ module pitaya_merge (
         for (engine = 0; engine < 4; engine = engine + 1) begin
             if (!rst_n) begin
                 block_count[engine] <= 32'd0;
-            end else if (block_done[engine]) begin
+            end else if (block_done_q[engine]) begin
                 block_count[engine] <= block_count[engine] + 32'd1;
             end
         end

@@ -55,6 +55,17 @@ module pitaya_regs (
     localparam [9:0] ADDR_BLOCKS2  = 10'd10;
     localparam [9:0] ADDR_BLOCKS3  = 10'd11;
 
+    // DOMAIN RESET
+    // The synchronised reset changes on any clk edge, also in the middle of a
+    // clk_reg cycle. It is taken again on clk_reg, and this copy resets the
+    // domain and holds the handshake outputs low, so that they leave the
+    // block a full clk_reg cycle after their launch.
+    reg domain_rst_n;
+
+    always @(posedge clk) begin
+        domain_rst_n <= rst_n;
+    end
+
     // REGISTERS
     reg       control_override;
     reg       config_chroma_format;
@@ -97,9 +108,9 @@ module pitaya_regs (
     assign write_mapped = (write_address <= ADDR_BLOCKS3);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            awready_q <= 1'b0;
-            wready_q <= 1'b0;
+        if (!domain_rst_n) begin
+            awready_q <= 1'b1;
+            wready_q <= 1'b1;
             aw_held <= 1'b0;
             w_held <= 1'b0;
             bvalid_q <= 1'b0;
@@ -140,7 +151,7 @@ module pitaya_regs (
     assign error_clear = {2{write_error & write_strobe[0]}} & write_low;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!domain_rst_n) begin
             control_override <= 1'b0;
             config_chroma_format <= 1'b0;
             config_collocated <= 1'b0;
@@ -207,8 +218,8 @@ module pitaya_regs (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            arready_q <= 1'b0;
+        if (!domain_rst_n) begin
+            arready_q <= 1'b1;
             rvalid_q <= 1'b0;
             rresp_q <= RESP_OKAY;
         end else begin
@@ -227,14 +238,15 @@ module pitaya_regs (
     end
 
     // OUTPUTS
-    // Ready signals are forced low through the register reset, which acts
-    // one edge before the ready registers themselves clear.
-    assign s_axil_awready = awready_q & rst_n;
-    assign s_axil_wready = wready_q & rst_n;
-    assign s_axil_arready = arready_q & rst_n;
-    assign s_axil_bvalid = bvalid_q;
+    // The ready registers reset to 1, so the slave is ready in the first
+    // clk_reg cycle after the reset. bvalid and rvalid are held low as well,
+    // because the registers behind them clear one clk_reg edge after the copy.
+    assign s_axil_awready = awready_q & domain_rst_n;
+    assign s_axil_wready = wready_q & domain_rst_n;
+    assign s_axil_arready = arready_q & domain_rst_n;
+    assign s_axil_bvalid = bvalid_q & domain_rst_n;
     assign s_axil_bresp = bresp_q;
-    assign s_axil_rvalid = rvalid_q;
+    assign s_axil_rvalid = rvalid_q & domain_rst_n;
     assign s_axil_rdata = rdata_q;
     assign s_axil_rresp = rresp_q;
 

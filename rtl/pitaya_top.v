@@ -481,6 +481,7 @@ module pitaya_top (
 
     // TRACKER
     wire [3:0] gate_hold;
+    wire [3:0] rec_valid_registered;
 
     pitaya_tracker u_tracker (
         .clk                 (clk),
@@ -493,7 +494,7 @@ module pitaya_top (
         .pred_written        (pred_written),
         .slot_owner          (slot_owner),
         .slot                (slot),
-        .rec_valid           (rec_valid),
+        .rec_valid           (rec_valid_registered),
         .command_pending     (command_pending),
         .engine_busy         (engine_busy),
         .gate_override       (gate_override),
@@ -503,12 +504,14 @@ module pitaya_top (
     );
 
     pitaya_strip u_strip (
-        .clk              (clk),
-        .rst_n            (core_rst_n),
-        .rec_valid        (rec_valid),
-        .gate_hold        (gate_hold),
-        .engine_rec_ready (engine_rec_ready),
-        .rec_ready        (rec_ready)
+        .clk                  (clk),
+        .rst_n                (core_rst_n),
+        .port_rst_n           (rst_n),
+        .rec_valid            (rec_valid),
+        .gate_hold            (gate_hold),
+        .engine_rec_ready     (engine_rec_ready),
+        .rec_valid_registered (rec_valid_registered),
+        .rec_ready            (rec_ready)
     );
 
     // MERGE

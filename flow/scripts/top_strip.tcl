@@ -109,6 +109,14 @@ foreach port [$block getBTerms] {
     }
 }
 puts "top_strip: $moved cells moved into the west strip"
+
+# The strip registers were held through global placement by
+# top_strip_registers.tcl, and legalisation may now move them.
+foreach inst [$block getInsts] {
+    if {[string match u_strip.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] check_placed.tcl]
