@@ -218,6 +218,7 @@ module pitaya_tb;
   bit [3:0] chr_take;
   bit [3:0] eager;
   int cmd_next;
+  int cmd_pause;
   int picture_next;
   int rec_next  [ENGINES];
   int rec_block [ENGINES];
@@ -226,6 +227,10 @@ module pitaya_tb;
   int chr_count [ENGINES];
   int chr_block [ENGINES];
   longint chr_first_cycle [ENGINES];
+  int hold_block    [ENGINES];
+  bit hold_ref      [ENGINES];
+  int hold_length   [ENGINES];
+  int hold_left     [ENGINES];
   int stall_left    [PORTS];
   int stall_percent [PORTS];
   int stall_max     [PORTS];
@@ -252,6 +257,7 @@ module pitaya_tb;
   bit core_first_cycle_access;
   bit reg_first_cycle_seen;
   bit reg_first_cycle_access;
+  int reg_window;             // 0 out of reset, 1 handshakes held low, 2 first register cycle after
 
   // FIGURES
   longint ref_block_cycles_sum;
@@ -309,7 +315,8 @@ module pitaya_tb;
     $display("  case %s: commands %0d of %0d, cmd_valid %b cmd_ready %b", case_name, cmd_next, command_total,
              cmd_valid, cmd_ready);
     for (int engine = 0; engine < ENGINES; engine++)
-      $display("  engine %0d: ref %0d of %0d, chr %0d of %0d, rec %0d of %0d at %s, valid/ready rec %b%b ref %b%b chr %b%b",
+      $display({"  engine %0d: ref %0d of %0d, chr %0d of %0d, rec %0d of %0d at %s, ",
+                "valid/ready rec %b%b ref %b%b chr %b%b"},
                engine, ref_count[engine], ref_total[engine], chr_count[engine], chr_total[engine],
                rec_next[engine], rec_total[engine], block_text(engine, rec_block[engine]),
                rec_valid[engine], rec_ready[engine], ref_valid[engine], ref_ready[engine],
@@ -369,6 +376,39 @@ module pitaya_tb;
     return value[13:8] == 6'd0 || value[13:8] > 6'd60 || value[23:16] == 8'd0;
   endfunction
 
+  function automatic int first_block(input int engine, input int row, input int column);
+    logic [127:0] descriptor;
+    for (int block = 0; block < block_total[engine]; block++) begin
+      descriptor = block_memory[engine*BLOCK_DEPTH + block];
+      if (descriptor[127:112] == row && descriptor[111:104] == column)
+        return block;
+    end
+    return -1;
+  endfunction
+
+  // Hold an engine for a number of cycles at one block of a CTU, either before its ref (every port of
+  // the engine stops) or after it (rec and chr stop). The engine must be in the waiting mode, so that no
+  // rec beat of that block is on offer. Note that a held ref also stops the engine's own write-backs and
+  // gathers, which share its neighbour store.
+  task automatic hold_at(input int engine, input int row, input int column, input int block, input int length,
+                         input bit before_ref);
+    hold_block[engine] = first_block(engine, row, column);
+    if (hold_block[engine] < 0)
+      abort($sformatf("case %s has no CTU (g %0d, c %0d) on engine %0d to hold", case_name, row, column, engine));
+    hold_block[engine] += block;
+    hold_length[engine] = length;
+    hold_ref[engine] = before_ref;
+  endtask
+
+  function automatic int picture_count(input int command);
+    int pictures;
+    pictures = 0;
+    for (int earlier = 0; earlier < command; earlier++)
+      if (command_memory[earlier][63:60] == 4'd1)
+        pictures++;
+    return pictures;
+  endfunction
+
   function automatic int block_samples(input int engine, input int block);
     logic [127:0] descriptor;
     int size;
@@ -388,8 +428,8 @@ module pitaya_tb;
   // edge that follows, so the bench never races the design's registers.
   always @(negedge clk) begin : ports
     bit quiet;
+    bit held;
     bit core_window;
-    bit reg_window;
     bit luma;
     bit allowed;
     bit any_take;
@@ -495,9 +535,21 @@ module pitaya_tb;
     // DRIVE
     quiet = !rst_n || core_high_edges <= 1;
     for (int engine = 0; engine < ENGINES; engine++) begin
-      ref_ready[engine] = !stall_step(REF_PORT + engine) && !quiet;
-      chr_ready[engine] = !stall_step(CHR_PORT + engine) && !quiet;
-      if (!rec_valid[engine] && streaming && rec_next[engine] < rec_total[engine] &&
+      index = engine*BLOCK_DEPTH + hold_block[engine];
+      if (streaming && hold_block[engine] >= 0 && rec_block[engine] == hold_block[engine] &&
+          (hold_ref[engine] ? ref_block[engine] == hold_block[engine]
+                            : ref_count[engine] >= block_ref_end[index])) begin
+        hold_left[engine] = hold_length[engine];
+        hold_block[engine] = -1;
+        $display("engine %0d held for %0d cycles %s the ref of %s", engine, hold_length[engine],
+                 hold_ref[engine] ? "before" : "after", block_text(engine, rec_block[engine]));
+      end
+      held = hold_left[engine] > 0;
+      if (held)
+        hold_left[engine]--;
+      ref_ready[engine] = !stall_step(REF_PORT + engine) && !quiet && !(held && hold_ref[engine]);
+      chr_ready[engine] = !stall_step(CHR_PORT + engine) && !quiet && !held;
+      if (!rec_valid[engine] && streaming && rec_next[engine] < rec_total[engine] && !held &&
           !stall_step(REC_PORT + engine)) begin
         index = engine*BLOCK_DEPTH + rec_block[engine];
         luma = rec_next[engine] < block_luma_end[index];
@@ -516,7 +568,7 @@ module pitaya_tb;
       end
     end
 
-    if (!cmd_valid && streaming && cmd_next < command_total && !stall_step(CMD_PORT)) begin
+    if (!cmd_valid && streaming && cmd_next < command_total && cmd_next < cmd_pause && !stall_step(CMD_PORT)) begin
       word = command_memory[cmd_next];
       if (word[63:60] == 4'd1 && config_ready_for != picture_next) begin
         if (!config_request) begin
@@ -589,20 +641,41 @@ module pitaya_tb;
       if (ref_valid !== 4'd0 || chr_valid !== 4'd0)
         error($sformatf("ref_valid %b chr_valid %b at the end of core reset", ref_valid, chr_valid));
     end
+    if (core_high_edges == 2 && cmd_ready !== 1'b1)
+      error($sformatf("cmd_ready is %b in the first cycle after core reset", cmd_ready));
     if (core_high_edges == 2 && !core_first_cycle_seen) begin
       core_first_cycle_seen = 1'b1;
       core_first_cycle_access = cmd_valid && rec_valid != 0;
     end
 
-    reg_window = reg_low_edges >= 2 || reg_high_edges == 1;
-    if (reg_window && s_axil_phase === 1'b1) begin
-      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
-        error($sformatf("AXI4-Lite ready high during register reset (aw %b w %b ar %b)", s_axil_awready,
-                        s_axil_wready, s_axil_arready));
-    end
-    if ((reg_high_edges == 2 || reg_high_edges == 3) && !reg_first_cycle_seen && s_axil_phase === 1'b1) begin
-      reg_first_cycle_seen = 1'b1;
-      reg_first_cycle_access = s_axil_arvalid || s_axil_awvalid;
+    // The register domain sees its synchronised reset at the first clk_reg edge from edge 3 on, and its
+    // release at the first clk_reg edge from the third edge after the port rises. Its handshake outputs are
+    // low at every clk_reg edge after the first and up to the second, and its readies high at the next one.
+    if (s_axil_phase === 1'b1) begin
+      case (reg_window)
+        0: begin
+          if (!reg_rst_n && reg_low_edges + 1 >= 3)
+            reg_window = 1;
+        end
+        1: begin
+          if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'd0)
+            error($sformatf({"AXI4-Lite handshake output high during register reset ",
+                             "(awready %b wready %b arready %b bvalid %b rvalid %b)"},
+                            s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+          if (reg_rst_n && reg_high_edges + 1 >= 3)
+            reg_window = 2;
+        end
+        default: begin
+          if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b111)
+            error($sformatf("AXI4-Lite readies not high in the first register cycle after reset (aw %b w %b ar %b)",
+                            s_axil_awready, s_axil_wready, s_axil_arready));
+          if (!reg_first_cycle_seen) begin
+            reg_first_cycle_seen = 1'b1;
+            reg_first_cycle_access = s_axil_arvalid || s_axil_awvalid;
+          end
+          reg_window = 0;
+        end
+      endcase
     end
 
     // UNKNOWN OUTPUTS
@@ -791,8 +864,8 @@ module pitaya_tb;
   endtask
 
   // REGISTER RESET
-  // Called with the register port locked. A read of CONFIG is presented from the third cycle of the reset
-  // on and held, so it is the access in the first register cycle after the reset ends.
+  // Called with the register port locked. A read of CONFIG is presented once the readies are held low and
+  // kept, so it is the access in the first register cycle after the reset ends.
   task automatic register_reset_with_access(input int length);
     logic [31:0] value;
     logic [1:0] response;
@@ -805,7 +878,7 @@ module pitaya_tb;
     expected_error = 2'b00;
     do
       @(posedge clk);
-    while (reg_low_edges < 2);
+    while (reg_window != 1);
     axil_read(ADDR_CONFIG, value, response);
     if (!reg_first_cycle_seen || !reg_first_cycle_access)
       error("bench: no register access was presented in the first register cycle after the register reset");
@@ -952,7 +1025,8 @@ module pitaya_tb;
                           block_text(engine, block)));
       end
       if (ref_end != ref_total[engine] || rec_end != rec_total[engine] || chr_end != chr_total[engine])
-        abort($sformatf("case %s, engine %0d: blocks give %0d ref, %0d rec and %0d chr beats, summary.hex %0d, %0d and %0d",
+        abort($sformatf({"case %s, engine %0d: blocks give %0d ref, %0d rec and %0d chr beats, ",
+                         "summary.hex %0d, %0d and %0d"},
                         name, engine, ref_end, rec_end, chr_end, ref_total[engine], rec_total[engine],
                         chr_total[engine]));
     end
@@ -1094,11 +1168,35 @@ module pitaya_tb;
   endtask
 
   task automatic run_edges();
-    eager = 4'b0101;
+    eager = 4'b1010;
     set_stalls(REF_PORT, 4, 15, 3);
     set_stalls(CHR_PORT, 4, 15, 3);
     set_stalls(REC_PORT, 4, 10, 3);
-    run_case("edges");
+    @(posedge clk);
+    start_case("edges");
+
+    // The second row of the last picture waits until the first has written back every range, so each
+    // shared word is gathered after the tail-register merge of the range that follows it.
+    hold_at(0, 4, 0, 0, 9000, 1'b0);
+    wait_case_done();
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic run_boundary();
+    eager = 4'b0000;
+    set_stalls(CMD_PORT, 1, 10, 3);
+    @(posedge clk);
+    start_case("boundary");
+
+    // The last row of pictures A and B stops at the last block of its CTU 0, before it has gathered range 2,
+    // while the first row of the next picture runs ahead to its write-backs. A write-back of range 1 by that
+    // row before the held row has gathered range 2 puts its end word over samples the held row still needs.
+    hold_at(1, 1, 0, 3, 6000, 1'b1);
+    hold_at(3, 3, 0, 3, 6000, 1'b1);
+    wait_case_done();
+    wait_idle();
+    check_counters();
   endtask
 
   task automatic run_pictures();
@@ -1109,6 +1207,7 @@ module pitaya_tb;
     trailing = (picture_memory[0][23:16] - 1) % ENGINES;
     set_stalls(REF_PORT + trailing, 1, 40, 20);
     set_stalls(CHR_PORT + trailing, 1, 40, 20);
+    set_stalls(REC_PORT + trailing, 1, 20, 20);
     scramble_after_picture = 1'b1;
     reg_reset_before_config = 1'b1;
     wait_case_done();
@@ -1155,7 +1254,7 @@ module pitaya_tb;
 
     // Core reset alone in mid-traffic
     @(posedge clk);
-    core_reset_left = 40;
+    core_reset_left = 64;
     core_first_cycle_seen = 1'b0;
     do
       @(posedge clk);
@@ -1168,7 +1267,10 @@ module pitaya_tb;
     expect_register(ADDR_CONFIG, CONFIG_MASK, next_pictures[0], "CONFIG during core reset");
     expect_register(ADDR_PICTURES, 32'hffff_ffff, 32'd0, "PICTURES during core reset");
     expect_register(ADDR_COMMANDS, 32'hffff_ffff, 32'd0, "COMMANDS during core reset");
-    expect_register(ADDR_BLOCKS0, 32'hffff_ffff, 32'd0, "BLOCKS0 during core reset");
+    for (int engine = 0; engine < ENGINES; engine++)
+      expect_register(ADDR_BLOCKS0 + 12'(4 * engine), 32'hffff_ffff, 32'd0,
+                      $sformatf("BLOCKS%0d during core reset", engine));
+    expect_register(ADDR_STATUS, 32'h0000_03ff, 32'd0, "STATUS during core reset");
     if (rst_n !== 1'b0)
       error("bench: core reset ended before the counters were read");
     do
@@ -1335,16 +1437,38 @@ module pitaya_tb;
       error($sformatf("read and write together: ID 0x%08h %b, write %b", read_value, read_response, write_response));
     expect_register(ADDR_CONFIG, CONFIG_MASK, written, "CONFIG after a write beside a read");
 
-    // Command errors, then write-one-to-clear
+    // Command errors. The stream is held after each erroneous command, so every flag is seen alone and
+    // cleared bit by bit before the next one.
     eager = 4'b1111;
-    run_case("errors");
-    if (summary[10][1:0] != 2'b11)
-      error($sformatf("case errors expects ERROR %0d, the run needs both bits set", summary[10]));
-    register_write(ADDR_ERROR, 32'd1);
-    expect_register(ADDR_ERROR, 32'h0000_0003, 32'd2, "ERROR after clearing bad_command");
-    register_write(ADDR_ERROR, 32'd2);
-    expect_register(ADDR_ERROR, 32'h0000_0003, 32'd0, "ERROR after clearing bad_config");
-    expected_error = 2'b00;
+    set_stalls(CMD_PORT, 1, 30, 3);
+    @(posedge clk);
+    start_case("errors");
+    for (int command = 0; command < command_total; command++) begin
+      if (command_memory[command][63:60] < 4'd4 && !(command_memory[command][63:60] == 4'd1 &&
+          bad_config(picture_memory[picture_count(command)])))
+        continue;
+      cmd_pause = command + 1;
+      do
+        @(posedge clk);
+      while (cmd_next < cmd_pause);
+      repeat (16)
+        @(posedge clk);
+      expect_register(ADDR_ERROR, 32'h0000_0003, 32'(expected_error),
+                      $sformatf("ERROR after command %0d of case errors", command));
+      for (int flag = 0; flag < 2; flag++) begin
+        if (expected_error[flag]) begin
+          register_write(ADDR_ERROR, 32'd1 << flag);
+          expected_error[flag] = 1'b0;
+          expect_register(ADDR_ERROR, 32'h0000_0003, 32'(expected_error),
+                          $sformatf("ERROR after writing 1 to bit %0d", flag));
+        end
+      end
+      @(posedge clk);
+    end
+    cmd_pause = COMMAND_DEPTH;
+    wait_case_done();
+    wait_idle();
+    check_counters();
   endtask
 
   // MAIN
@@ -1362,6 +1486,7 @@ module pitaya_tb;
     chr_take = 4'd0;
     eager = 4'd0;
     cmd_next = 0;
+    cmd_pause = COMMAND_DEPTH;
     command_total = 0;
     picture_total = 0;
     picture_next = 0;
@@ -1378,6 +1503,12 @@ module pitaya_tb;
       chr_total[engine] = 0;
       block_total[engine] = 0;
       chr_first_cycle[engine] = 0;
+    end
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      hold_block[engine] = -1;
+      hold_ref[engine] = 1'b0;
+      hold_length[engine] = 0;
+      hold_left[engine] = 0;
     end
     for (int port = 0; port < PORTS; port++) begin
       stall_left[port] = 0;
@@ -1401,6 +1532,7 @@ module pitaya_tb;
     core_first_cycle_access = 1'b0;
     reg_first_cycle_seen = 1'b1;
     reg_first_cycle_access = 1'b0;
+    reg_window = 0;
     ref_block_cycles_sum = 0;
     ref_block_cycles_max = 0;
     ref_block_count = 0;
@@ -1443,6 +1575,7 @@ module pitaya_tb;
       "idle":       run_idle();
       "formats":    run_formats();
       "edges":      run_edges();
+      "boundary":   run_boundary();
       "pictures":   run_pictures();
       "core_reset": run_core_reset();
       "reg_reset":  run_reg_reset();
