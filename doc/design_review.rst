@@ -133,7 +133,7 @@ rows from our own runs. No requirement was eased.
      - rec{n}_valid is registered in the west strip before it enters the gate's next-state term, so a
        stopped gate opens one cycle after rec{n}_valid rises. No beat is taken early, because rec{n}_ready
        is the engine's ready ANDed with the copy.
-     - +test=gating, +test=core_reset; placed timing of the top (run record "Top timing in the RTL")
+     - +test=gating, +test=core_reset; placed timing of the top (run record "Top timing by RTL changes")
    * - DR-16
      - A PICTURE command waiting behind a stalled BLOCK took the CONFIG register only when it reached the
        decode register, so a CONFIG write made after the port handshake changed the picture's format.

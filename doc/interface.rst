@@ -14,7 +14,8 @@ are both high. Samples are 10 bits, and sample 0 of a bus is in bits [9:0]. Ever
 the block, so no output depends on an input in the same cycle. A source must raise valid without waiting for
 ready, because rec{n}_ready of a stopped engine rises only after rec{n}_valid has been seen.
 
-In the table n is 0 to 3, the engine. CCLM_LANES is 6 in this build and is reported in VERSION.
+In the table n is 0 to 3, the engine. CCLM_LANES is 6 in this build, so chr{n}_data is 60 bits, and it is
+reported in VERSION.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +211,9 @@ Core reset alone
   reset is asserted until work resumes. After a core reset the command stream starts again with a PICTURE
   command, and the picture that was interrupted is not resumed.
 
+  cmd_ready and the rec{n}_ready ports follow two separate synchronisers of rst_n. When rst_n changes close
+  to a clk edge, the two groups may fall or rise one edge apart, each within the window given above.
+
 Register reset alone
   Every register returns to its reset value (see Registers). s_axil_awready, s_axil_wready, s_axil_arready,
   s_axil_bvalid and s_axil_rvalid are low from the first clk_reg edge at which the synchronised reset is seen
@@ -251,8 +255,9 @@ A command is one 64-bit word with its opcode in cmd_data[63:60]. Reserved bits m
      - none. Starts a picture. The command takes CONFIG as it stands in the cycle in which cmd accepts it.
        When it reaches decode, dispatch loads that value into its shadow configuration and advances the global
        row base by the previous picture's height (to 0 for the first picture after a core reset). If CONFIG
-       has width 0, width above 60 or height 0, the command sets ERROR.bad_config and is otherwise ignored,
-       and the commands that follow are outside the command contract.
+       has width 0, width above 60 or height 0, the command sets ERROR.bad_config and is otherwise ignored.
+       The CTU and BLOCK commands that follow it, up to the next PICTURE command, are then outside the
+       command contract.
    * - 2
      - CTU
      - [7:0] r, the CTU row in the picture (0 to H-1). [13:8] c, the CTU column (0 to W-1). [16:14] size code
@@ -300,23 +305,31 @@ For each BLOCK command, engine n carries the block through four streams in this 
 3. chr{n}, only when cclm is set and S is at least 8: the predicted chroma block of wc x hc positions (4:2:0:
    S/2 x S/2, 4:2:2: S/2 wide and S tall) in raster order, each position as Cb then Cr. A beat holds
    CCLM_LANES/2 positions, lane 2i the Cb and lane 2i+1 the Cr of one position, and the block takes
-   ceil(2*wc*hc/CCLM_LANES) beats. A beat may span two chroma rows. chr{n}_last marks the last.
+   ceil(2*wc*hc/CCLM_LANES) beats (342 for a 64x64 block in 4:2:0 and 683 in 4:2:2 at six lanes). A beat may
+   span two chroma rows. chr{n}_last marks the last.
 4. rec{n}, chroma: the block's reconstructed chroma, 2*wc*hc samples in raster order of positions, Cb then Cr,
    16 a beat. rec{n}_last marks the last chroma beat.
 
 Unused lanes of a last beat are 0 on outputs and ignored on inputs. rec{n}_last must be set exactly on the last
 beat of each part.
 
-The engine orders the streams as follows, and the environment must drain ref{n} and chr{n} without waiting for
-rec{n} to be taken.
+The engine orders the streams as follows.
 
 * ref{n} of a block is sent after every rec{n} beat of the engine's previous block has been taken.
-* rec{n}_ready may stay low until the block's reference array has been read from the neighbour store, so the
-  luma of a block can wait on ref{n}_ready.
+* The luma of a block is taken on rec{n} only after every read of the block's reference array has gone out to
+  the engine's neighbour store. Those reads stop while ref{n} is held, so the luma can wait on ref{n}_ready.
 * The chroma of a CCLM block is taken only after its last chr{n} beat has been sent.
 * A 4:2:2 block of 64x64 with CCLM has 2,048 down-sampled samples, more than the 1,536 that the engine's
   banks hold. The down-sampler then waits for the predictor to free words, so rec{n}_ready can fall inside the
   block's luma and wait on chr{n}_ready.
+
+The environment must keep two rules, or the block can deadlock:
+
+* ref{n} and chr{n} must be taken without waiting for rec{n}. In particular, a sender must not wait for a
+  block's luma to be taken on rec{n} before it takes the block's ref{n}.
+* While ref{n}_ready is held low, the engine's write-back of its previous CTU can wait too, and with it the
+  next row on engine n+1 mod 4. A consumer must therefore not make ref{n}_ready of one engine depend on the
+  progress of another engine's outputs, or the wavefront can stall.
 
 Reference array
 ---------------
@@ -500,6 +513,12 @@ word aligned and address bits [1:0] are ignored.
 Unused bits read 0. The counters are 32 bits and wrap. PICTURES, COMMANDS, BLOCKS0 to BLOCKS3 and STATUS
 follow the core reset only, and CONTROL, CONFIG and ERROR the register reset only.
 
+The counters lag the events that they count. COMMANDS counts a command at the clk edge after the one that
+accepts it on cmd. The engines' blk_done and pic_done pulses are registered where they enter merge, so
+BLOCKSn counts a block one cycle after engine n's blk_done pulse (at the second clk edge after the pulse
+rises). PICTURES counts a picture two cycles after pic_done (at the third edge), because the four engines'
+picture pulses are summed in a register of their own before the counter.
+
 AXI4-Lite behaviour:
 
 * One read and one write can be outstanding. Write address and write data may arrive in either order or
@@ -581,6 +600,10 @@ Where requests meet
    * - Engine streams
      - rec{n} chroma and chr{n} of a CCLM block
      - The chroma is taken only after the last chr{n} beat.
+   * - Engine n's neighbour store
+     - reference reads of a block, its rec{n} luma, the write-back of the previous CTU
+     - The reference reads go first. The luma waits for them, and the write-back can wait while ref{n} is
+       held (see Block streams).
    * - Shadow configuration
      - PICTURE command while rows of the previous picture are queued or running
      - Rows keep the configuration stamped at their dispatch. Only later CTU commands get the new one.
@@ -730,9 +753,10 @@ Engine ports
      - 1
      - one-cycle pulse when the last CTU of the last row of a picture is complete
 
-pred_gathered and pred_written reach the engine two edges after the trk_* outputs that they follow, because
-the tracker registers its inputs and its outputs. The engine registers them once more and ignores them for 3
-cycles after its trk_row changes. While the core is in reset the slot counter is held.
+pred_gathered and pred_written reach the engine two edges after the trk_* outputs that they follow. The
+tracker registers its inputs, then registers its row comparison with the counts delayed beside it, and pred_*
+leave through the count select without an output register. The engine registers them once more and ignores
+them for 3 cycles after its trk_row changes. While the core is in reset the slot counter is held at 0.
 
 Before the first block of CTU c in a row with r > 0, the engine gathers range c+1 when c+1 < W, and range 0
 as well when c is 0. It may gather range k only when pred_written is at least k+1 or is 127. After CTU c is

@@ -74,46 +74,57 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 18 11 11 32
+   :widths: 12 15 17 12 9 35
 
    * - Level
      - Module
      - Instances
-     - Planned cells
-     - First synthesis
+     - Cells after synthesis (registers)
+     - Placed cells
      - Macros and units
    * - top
      - pitaya_top
      - 1
-     - 12,000
-     - 11,180
+     - 10,360 (2,895)
+     - 16,083
      - u_dispatch, u_tracker, u_merge, u_regs, u_divider, u_cg_reg, u_cg_engine0 to u_cg_engine3, u_cg_linebuf,
        u_sync_rst, u_sync_reg_rst, u_strip, u_channel
    * - engine
      - pitaya_engine
      - u_engine0 to u_engine3
-     - 22,000 each
-     - 28,389 each
+     - 28,389 (5,301) each
+     - 31,166 each
      - 4 fakeram7_128x64, 4 fakeregfile_64x64. u_ctrl, u_nbr, u_ref, u_ds, u_model, u_pred
    * - line buffer
      - pitaya_linebuf
      - u_linebuf
-     - 6,000
-     - 2,835
+     - 2,835 (450)
+     - 3,639
      - 8 fakeram_256x128 (u_bank0 to u_bank7), bank select, rotate, request pipeline
+   * - total
+     -
+     - four engines, line buffer, top
+     - 126,751
+     - 144,386
+     - 40 SRAMs
 
 The engine is hardened once and placed four times. Each level has its own sign-off configuration named after
-its module. The requirements estimate 22,000 cells for an engine, 20,000 for the line buffer and 10,000 for
-the top, 118,000 placed in all. The line buffer as organised here (one access a cycle, one bank select, one
-rotate) comes to about 6,000 cells and the top to about 12,000. The size parameter is CCLM_LANES (even, 6 to
-12, 8 planned), set after the first synthesis so that the placed total comes nearest 118,000. No logic is
-added to reach a size.
+its module.
 
-CCLM_LANES is 6. In the second run of the first synthesis (run record First synthesis) every accepted lane
-count overshoots the estimate. Six lanes come nearest, at 145,614 cells placed (an estimate from the engine's
-growth in placement at 8 lanes), against 150,390 measured at 8 lanes. The table's synthesised counts are
-those of that run at 6 lanes, without macros. The engine is 1.3 times its plan, and the line buffer less than
-half of it.
+The counts in the table are measured at six lanes, and they replace the planned sizes. They come from the
+synthesis and global placement of the working tree of 2026-12-20 17:47 UTC (run record Top timing by RTL
+changes, and its rows in the run table). Placed counts leave out taps and macros, and the top's own count
+includes its port buffers and the buffers of timing-driven placement. The requirements estimated 22,000 cells
+for an engine, 20,000 for the line buffer and 10,000 for the top, about 118,000 placed in all. The engine
+came out 1.3 times its estimate, mostly in engine_ctrl, ref_builder and luma_downsample. The line buffer makes
+one access a cycle through one bank select and one rotate, so it needs far less logic than estimated, and its
+eight SRAMs set its size.
+
+CCLM_LANES (even, 6 to 12) is the size parameter, chosen after the first synthesis so that the placed total
+comes nearest 118,000. No logic is added to reach a size. In the lane trial of the first synthesis (run record
+First synthesis) every accepted lane count overshoots, from an estimated 145,614 placed cells at six lanes to
+158,037 at twelve, with 150,390 measured at eight. CCLM_LANES is therefore 6. Placed at six lanes, the block
+comes to 144,386 cells, 22% above the estimate.
 
 Every SRAM sits behind a wrapper (pitaya_sram_128x64, pitaya_rf_64x64, pitaya_sram_256x128) with a simulation
 model of our own, because the kit's models are empty or have other ports. Clock gates sit behind
@@ -140,9 +151,13 @@ pictures for the registers.
 
 Rates. The reference array of a 64x64 block is 257 samples, 17 beats. The down-sampler runs at the rec port's
 16 luma samples a cycle, which gives 4 down-sampled positions (8 chroma samples) a cycle in 4:2:0 and 8 (16
-samples) in 4:2:2. The CCLM lanes work in Cb and Cr pairs on one down-sampled sample, so the 6 lanes bound the
-rate while a block is predicted, in both formats. Over a whole coding unit the chroma rate is bounded by the
-rec port, and the workload run reports both rates.
+samples) in 4:2:2. The six CCLM lanes work as three Cb and Cr pairs, each on one down-sampled sample, so they
+bound the chroma rate at 6 samples a cycle (chr{n}_data is 60 bits) while a block is predicted, in both
+formats. Over a whole coding unit the rec port bounds the rate, because the unit's luma (256 beats at 64x64)
+and its reconstructed chroma (128 beats in 4:2:0) share that port, and the chroma is taken only after the
+prediction. The testbench's workload run (4:2:0, 64x64 units, 56 of 64 with CCLM) on the six-lane RTL
+measures 5.99 chroma samples a cycle from a block's first chr beat to its last, and 3.95 from its first ref
+beat to its last rec beat, about 518 cycles for the 2,048 chroma samples of a unit.
 
 Clocks, modes and resets
 ------------------------
@@ -204,7 +219,7 @@ the domain two clk_reg edges in reset, the first to take the reset and the secon
   held at 0 meanwhile, so rec{n}_ready stays low although the gate is open. The engine registers its reset,
   and beats taken before that register acted would otherwise be lost.
 * cmd_ready is gated with the synchronised core reset after its register, and every rec{n}_ready with the
-  strip's copy of it.
+  output of the strip's own synchroniser (see Clock gating).
 * The divider toggle is reset only when both synchronised resets are asserted, and it then holds the clk_reg
   gate open so that the register domain sees edges. Either reset alone leaves the divider running.
 * A register reset leaves the core running. The core reads CONFIG only when cmd accepts a PICTURE command,
@@ -226,17 +241,25 @@ request register, a gather in flight or wanted, and an output beat or CCLM unit 
 cannot close in the middle of the 22 to 24 write-back words that follow a row's last CTU. The line buffer's
 gate is open while any engine's is open.
 
-rec{n}_ready at the port is the engine's ready ANDed with a copy of the gate enable. The copy is a register in
-the west strip beside the port, loaded from the same next-state term as the gate. No beat is then taken while
-the clock is stopped, and the port path stays inside the strip. The tracker's enable would otherwise travel
-about 420 um from the north-east to the west edge.
+rec{n}_valid enters the gate terms through a register in the west strip, so a stopped gate opens one cycle
+after rec{n}_valid rises. Taken straight from the port, the level had to cross the die to the tracker in the
+part of the cycle left by the port budget.
 
-rec{n}_valid itself reaches the tracker through a register in the strip, so a stopped gate opens one cycle
-after rec{n}_valid rises. Taken straight from the port, the level crossed the die to the tracker and came back
-to the strip's copy within the port's budget, which placement could not meet. The strip also has its own
-synchroniser for rst_n, because the core's sits by the north pins, too far from rec0_ready. The two may
-assert or release one edge apart, which is safe because the engines register their reset and the enable
-copies follow the core's synchroniser.
+rec{n}_ready at the port is the engine's ready ANDed with a copy of the gate enable, a register in the strip
+beside the port. The tracker's enable would otherwise travel about 420 um from the north-east to the west
+edge. The copy is loaded with the strip's registered rec{n}_valid ORed with gate_held, a tracker register that
+is high while the engine's idle count is below 7. This is the gate's next-state term without its activity part
+(a queued command, busy or gate_override). We do not load the copy from the gate's own term, because synthesis
+then shares that term at the tracker and sends rec{n}_valid across the die and back. As built the copy
+
+* is never high while its gate is closed, so no beat is taken while the clock is stopped,
+* equals the gate enable while rec{n}_valid or the idle count keeps the gate open,
+* lags the gate by one cycle when activity alone wakes an idle engine.
+
+The strip also has its own synchroniser for rst_n, which gates rec{n}_ready, because the core's synchroniser
+(which gates cmd_ready) sits by the north pins, too far from rec0_ready. The two may assert or release one
+edge apart. Either order is safe, because the engines register their reset and the enable copies are reset
+by the core's synchroniser.
 
 Gate enables are registered in the tracker and timed to the gates' clock pins, which lie ahead of the top's
 registers by the partition's insertion delay.
@@ -308,9 +331,13 @@ sample, in its neighbour store.
 128 is not a multiple of 12, so the end words of each CTU's range are shared with its neighbours (128c mod 12
 is 0, 8 or 4). Luma word 21, for example, holds samples 252 to 263, four of CTU 1's range and eight of CTU 2's.
 The engine keeps the last luma and chroma word of its previous write-back in a tail register and merges the
-first word of the next range from it. The last word of a range is merged with the row g-1 samples of the next
-range, which the engine gathered as its above-right. A first row of a picture has gathered nothing, so the
-part of that word that belongs to the next range is not defined until the range is written back.
+first word of the next range from it.
+
+The last word of a range is merged with the row g-1 samples of the next range, which the engine gathered as
+its above-right. Those samples have no reader left. Row g gathered them before, and row g+1 reads that part of
+the word only after row g has written back range c+1 over it. The ordering models confirm that the merge has
+no observable effect, and it is kept as built. A first row of a picture has gathered nothing, so it writes
+undefined samples there.
 
 Rules, all in global rows:
 
@@ -321,11 +348,18 @@ Rules, all in global rows:
   picture the gather rule already ensures this. At a picture boundary it keeps row 0 of the next picture from
   destroying samples that the previous picture's last row has not gathered, and keeps the previous picture's
   second-last row from overwriting row 0's samples in the shared word.
-* Row g+4 starts only after every command of row g, so no engine holds two rows. An engine takes the CTU
-  command that starts its next row only when every write-back word of its current row has been issued and no
-  gather is in flight, so trk_row never moves on while the old row still owes the line buffer.
-* A range counts as written when the request for its last word is loaded, and as gathered when the response
-  to its last window is stored. The counts only rise, and 127 marks a row that has done all of them.
+* Row g+4 starts only after every command of row g, so no engine holds two rows.
+
+The engines keep three more rules, which the ordering models show to be needed:
+
+* trk_row changes only after the last write-back word of the current row has been issued (for a last row,
+  when the row is finished). An engine takes the CTU command that starts its next row only when every
+  write-back word of its current row has been issued and no gather is in flight.
+* trk_written and trk_gathered rise no earlier than the launch of the last word or window of a range. A range
+  counts as written when the request for its last word is loaded, and as gathered when the response to its
+  last window is stored. The counts only rise.
+* 127 marks a row that has done all of its gathers or write-backs, and it passes every comparison, the
+  write-back of the last column (c+2 = W+1) included.
 
 The tracker keeps each engine's row as a 16-bit count that runs on across pictures, with its gathered and
 written-back ranges, so a finished row is never mistaken for one that has not started. Its conventions are in
@@ -337,9 +371,9 @@ Engine
 Units, hardest first:
 
 1. cclm_model (u_model) derives alpha, beta and the shift k for Cb and Cr from four neighbour pairs by the
-   standard's min/max rule and its 16-entry division table. It runs once a chroma block and takes about 12
-   cycles after the fourth pair. alpha lies in -15 to 15, k in 0 to 13 and beta in -7,672 to 8,696, which
-   sets the widths of the predictor's operands.
+   standard's min/max rule and its 16-entry division table. It runs once a chroma block, and its parameters
+   are valid 13 cycles after the fourth pair. alpha lies in -15 to 15, k in 0 to 13 and beta in -7,672 to
+   8,696, which sets the widths of the predictor's operands.
 2. cclm_predict (u_pred) has CCLM_LANES lanes in Cb and Cr pairs, each clip(((luma * alpha) >> k) + beta)
    with its own component's model, pipelined for 909 ps. A pair reads one down-sampled sample, so the banks
    supply CCLM_LANES/2 samples a cycle.
@@ -462,25 +496,33 @@ Top
 Dispatch decodes cmd_data and routes each CTU command and its BLOCK commands to the engine of its global row.
 The global row is the picture's row base plus r. The row base advances by the previous picture's height at
 each PICTURE command, so engine choice runs on across pictures and the last row of one picture and the first
-of the next sit on consecutive engines. A PICTURE command takes CONFIG in the cycle in which cmd accepts it and
-carries the value through the input stage, because the host may write CONFIG again while the command waits
-behind a stalled one. At decode dispatch loads it into its shadow configuration, and it stamps the shadow into
-every CTU command as it routes it.
+of the next sit on consecutive engines. A PICTURE command takes CONFIG in the cycle in which cmd accepts it,
+because the host may write CONFIG again while the command waits behind a stalled one. Every command takes a
+copy of CONFIG into the input stage, which keeps the opcode decode off the data path from the port, and only a
+PICTURE command uses it. At decode dispatch loads the copy into its shadow configuration, and it stamps the
+shadow into every CTU command as it routes it.
 
-Dispatch takes commands into a two-entry input stage and holds a FIFO of 8 commands for each engine. A
-queue entry is 44 bits (a CTU flag, the 26-bit stamp and command bits [16:0]), and the engine command is
-rebuilt from it. Each engine's command input is driven from a register that holds a copy of its oldest entry.
-A command for a full FIFO waits in the input stage, and cmd_ready falls only when a second command waits
-behind it, after 10 commands for a stalled engine.
-Depth 8 covers the cycles that a command spends between the port and a
-waking engine (cmd_ready and the gate enable are registered, and the clock gate adds its latch) and holds a
-whole CTU of 64x64 blocks (one CTU and four BLOCK commands) with room for the start of the next. No practical
-depth holds a CTU of small blocks (1,025 commands for 4x4), so a deeper FIFO would not stop a busy engine from
-holding back the stream, and 16 entries would double the top's storage (2,048 more flops).
+Dispatch takes commands into a two-entry input stage and holds a FIFO of 8 commands for each engine. A queue
+entry is 44 bits (a BLOCK flag, the 26-bit stamp and command bits [16:0]), and the engine command is rebuilt
+from it. Each engine reads its oldest entry straight from the queue storage, selected by a registered read
+pointer, so the decode and its row adder stay out of the path to the engine. A command for a full FIFO waits
+in the input stage, and cmd_ready falls only when a second command waits behind it, after 10 commands for a
+stalled engine.
+
+Depth 8 covers the cycles that a command spends between the port and a waking engine (cmd_ready and the gate
+enable are registered, and the clock gate adds its latch) and holds a whole CTU of 64x64 blocks (one CTU and
+four BLOCK commands) with room for the start of the next. No practical depth holds a CTU of small blocks
+(1,025 commands for 4x4), so a deeper FIFO would not stop a busy engine from holding back the stream, and 16
+entries would add 1,408 flops to the top's 2,895 registers.
 
 The tracker keeps each engine's row, gathered ranges and written-back ranges, gives each engine its
-predecessor's counts, runs the slot counter and drives the partition clock gates. Merge counts blocks for each
-engine and picture and reports picture completion and errors. The register file is an AXI4-Lite slave on
+predecessor's counts, runs the slot counter and drives the partition clock gates. Its 16-bit wrap-around row
+compare takes most of a cycle, so the compare results are registered with the counts delayed beside them,
+and pred_* leave through the count select alone. pred_* therefore still lag trk_* by two edges.
+
+Merge counts blocks for each engine and picture and reports picture completion and errors. The engines'
+blk_done and pic_done pulses cross up to the die's height, so merge registers them on arrival and sums the
+four picture pulses in a register of its own before the counter. The register file is an AXI4-Lite slave on
 clk_reg (see the interface specification, section Registers).
 
 Floorplan
@@ -507,9 +549,9 @@ the columns at full height and carries the request and response buses.
 Sizes. Scan flops are swapped in after the floorplan, so every flop is counted at the area of SDFHx1
 (0.3645 um2, against 0.2916 um2 for DFFHQNx1), and the cell area then gets 8% for the clock tree and repair
 buffers. Macros count at their LEF outlines, and utilisation counts cells, taps and macros over the core.
-The first cut assumed 0.11 um2 a cell and the planned cell counts. The table below is derived from the first
-run of the first synthesis (run record First synthesis) at CCLM_LANES = 8, counting standard cells only. It
-has not been derived again for 6 lanes, which take about 4% of the engine's cells away.
+The first cut assumed 0.11 um2 a cell and the estimated cell counts. The table below derives the floorplan
+from the first run of the first synthesis (run record First synthesis), which was made at eight lanes, and
+counts standard cells only.
 
 .. list-table::
    :header-rows: 1
@@ -556,10 +598,15 @@ has not been derived again for 6 lanes, which take about 4% of the engine's cell
      - 91.80 x 285.93 um
      - 276.048 x 386.91 um
 
-The engine came out 1.4 times its planned 22,000 cells at about 0.14 um2 a cell (flops are 19% of its cells),
-so it grows from the first cut's 120 x 74 um. The line buffer is well below its planned 6,000 cells, and its
-eight SRAMs set its size. A partition's core keeps 1.08 um (four rows) from its die edge for the pins. Die
-widths are whole sites (0.054 um) and heights whole rows (0.27 um).
+At eight lanes the engine came out 1.4 times its estimated 22,000 cells, at about 0.14 um2 a cell (flops are
+19% of its cells), so it grows from the first cut's 120 x 74 um. The line buffer's eight SRAMs set its size. A
+partition's core keeps 1.08 um (four rows) from its die edge for the pins. Die widths are whole sites
+(0.054 um) and heights whole rows (0.27 um).
+
+The floorplan has not been derived again for six lanes. Six lanes and the later RTL leave the engine at
+28,389 cells instead of 30,823, so at global placement of the six-lane working tree of 2026-12-20 17:47 UTC
+the engine uses 51% of its core and the line buffer 47% (run record Top timing by RTL changes). The floorplan
+check accepts from 4 points below to 1.5 points above the target at global placement, so both pass.
 
 Outline. From west to east the top holds a 0.54 um core margin, the 5 um port strip, a 1 um halo, an engine,
 the 12 um channel, the line buffer and a 1.62 um margin. The engine column holds four engines and three
@@ -751,23 +798,22 @@ size at which requests collide and a picture boundary occurs, and at three and f
 models, their runs, what they leave out and the bench tests drawn from them are in the document Line buffer
 ordering. make model runs them outside CI.
 
-Every configuration passes with the rules of Write-back and wavefront, and each deliberate fault fails with
-its own message. The findings:
+Every configuration passes with the rules of Write-back and wavefront, those that the engines keep included,
+and each deliberate fault fails with its own message. The findings:
 
 * The weaker picture-boundary rule (row 0 of a picture writes back CTU c once the previous picture's last row
   has gathered range c) destroys data in the shared words 10 and 21. With three engines it also lets the
   previous picture's second-last row put its samples over row 0's. The rule with range c+1 is safe.
 * The write-back wait binds only at a picture's first row. Elsewhere the gather rule implies it, so the
   uniform rule costs nothing.
-* The tail-register merge is needed. The above-right merge of a range's last word has no observable effect,
-  because the only reader of those samples gathered them before. It is kept in the design as built.
-* trk_row moves to the next row only after the current row's last write-back word is issued. Otherwise the
-  successor takes a predecessor on a later row as all done and gathers the last range before it is written.
-* A range counts as written no earlier than the launch of its last word, and as gathered no earlier than the
-  launch of its last window. Windows advance 16 samples a slot and words 12, so a reader released at the first
-  word would overtake the writer.
-* The all-done value (127) passes the write-back comparison of the last column. A count that stopped at W
-  would need an explicit all-done clause.
+* The tail-register merge is needed. The above-right merge has no observable effect (see Write-back and
+  wavefront).
+* If trk_row moved on before the row's last write-back word, the successor would take a predecessor on a
+  later row as all done and gather the last range before it is written.
+* A count raised at the first word of a range lets a reader overtake the writer, because windows advance 16
+  samples a slot and words 12.
+* A count that stopped at W would stall the write-back of the last column without an explicit all-done
+  clause.
 * Each engine requests only in its slot, and a window's offset is taken from 128c mod 12.
 
 The models leave out the chroma row (same geometry and rules), the engines' internals, the dispatch FIFOs, one
@@ -795,7 +841,11 @@ Decisions
 * Row g writes back CTU c only after row g-1 has gathered range c+1 or finished its gathers.
 * While the core is in reset every partition gate is forced open and the west-strip enable copies are held at
   0.
+* rec{n}_valid reaches the gate terms through a register in the west strip, so a stopped gate opens one cycle
+  after rec{n}_valid rises, and the enable copies load from gate_held rather than from the gate's own term.
 * The line buffer's request inputs go straight to the SRAMs, which act as the request register.
+* The above-right merge of a range's last word is kept, although no reader can see those samples.
+* CCLM_LANES is 6, the accepted lane count that comes nearest the size estimate.
 * The down-sampled luma banks are a ring of 256 words, so a 4:2:2 64x64 block streams through them.
 * The neighbour store holds four samples a word, so every access is whole words, and keeps two gathered
   ranges.
