@@ -26,6 +26,17 @@ model = ["rtl/models/fakeram7_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]"]
+reason = "reserved bits of the engine command, and bits 7:4 of the CTU row in picture, which the engine does not need because dispatch stamps the first-row and last-row flags"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_last"]
+reason = "the engine counts each block's reconstruction beats from the block size, so the sender's last flag carries nothing it needs"
+
 # PORT BUDGETS
 # The partition's share of each path, as the constraints derive it: die
 # streams get the die budget plus the 40 ps the top keeps for its west strip,
