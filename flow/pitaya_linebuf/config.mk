@@ -12,6 +12,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Every stage after synthesis times the slow and the fast corner together,
+# so that hold is repaired where it is tightest. The SRAM views serve both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../scripts/partition_rc.tcl
+
 # FLOORPLAN
 export DIE_AREA = 0 0 91.80 285.93
 export CORE_AREA = 1.08 1.08 90.72 284.85
@@ -29,10 +36,27 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/linebuf_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/check_placed.tcl
 
+# REPAIR AFTER PLACEMENT
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/../scripts/port_buffers.tcl
+
 # CLOCK TREE
+export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/post_cts.tcl
+
+# REPAIR
+# The SRAMs need about 50 ps of hold on every input, and flat timing at the
+# top reads hold inside a partition a few ps worse than here.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/global_route_repair.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/final_timing.tcl
