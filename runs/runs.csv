@@ -13,3 +13,14 @@ top_timing_rtl_before,2026-12-20 17:14,pitaya_top,global placement,-692.5,-1963,
 top_timing_rtl_after,2026-12-20 17:47,pitaya_engine,global placement,13.1,0,,,,,6 lanes; 51% utilisation; 31166 placed cells
 top_timing_rtl_after,2026-12-20 17:47,pitaya_linebuf,global placement,40.0,0,,,,,47% utilisation; 3639 placed cells
 top_timing_rtl_after,2026-12-20 17:47,pitaya_top,global placement,58.0,0,,,,,81% of the core with partitions; 16083 own placed cells; total placed 144386
+route_leaf_branch,2026-12-20 17:21,pitaya_linebuf,detailed route,1.0,0,0.8,0,0,11978,SRAM clocks hung from the nearest leaf's parent; flow's final report; area with the banks
+route_one_tree,2026-12-20 17:22,pitaya_linebuf,detailed route,35.7,0,11.2,0,0,,SRAMs in the register tree; 244 ps insertion; flow's final report
+route_sram_tree,2026-12-20 17:28,pitaya_linebuf,GDS,53.3,0,2.1,0,0,,SRAMs on a tree of their own from the port; sign-off reading; bench failed on the register reset test
+route_final,2026-12-20 18:01,pitaya_linebuf,GDS,61.0,0,13.5,0,0,12004,hold margin 20; constraints read again after global routing; sign-off FAIL on mutants and record only
+route_first,2026-12-20 17:35,pitaya_engine,detailed route,-0.4,,9.6,35,0,,one-corner reading for setup and flow's report for hold; M6 overflow below the register files
+route_margins,2026-12-20 17:38,pitaya_engine,detailed route,8.3,0,1.7,1,0,,setup margin 10; hold margin 20; M6 derate 0.10; 1536 hold buffers; one-corner reading
+route_hold15,2026-12-20 17:44,pitaya_engine,detailed route,16.3,0,9.0,1,0,,hold margin 15; 786 hold buffers; one-corner reading
+route_signoff_first,2026-12-20 17:47,pitaya_engine,GDS,14.7,0,3.8,2,0,,sign-off reading; electrical failed on rec_data[13] and rec_data[22] without port buffers
+route_final,2026-12-20 18:10,pitaya_engine,GDS,20.0,0,5.6,2,0,7131,port buffers restored; constraints read again after global routing; sign-off FAIL on structure mutants and record only
+route_final_recheck,2026-12-20 18:36,pitaya_engine,GDS,20.0,0,5.6,2,0,7131,rerun of the final settings; sign-off FAIL on record only
+route_final_recheck,2026-12-20 18:48,pitaya_linebuf,GDS,61.0,0,13.5,0,0,12004,sign-off rerun on the same layout; FAIL on mutants and record only
