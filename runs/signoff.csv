@@ -1,0 +1,23 @@
+name,figure,value
+pitaya_engine,bench_chroma_per_cycle_predicting,5.988
+pitaya_engine,bench_chroma_per_cycle_unit,3.952
+pitaya_engine,bench_cycles,21295
+pitaya_engine,bench_idle_end_ns,5857.14
+pitaya_engine,bench_idle_start_ns,4039.6
+pitaya_engine,bench_ref_block_cycles,17
+pitaya_engine,bench_ref_block_cycles_max,17
+pitaya_engine,bench_ref_blocks_timed,64
+pitaya_engine,bench_workload_end_ns,19339.9
+pitaya_engine,bench_workload_start_ns,25.907
+pitaya_engine,cell_area_um2,4668.69
+pitaya_engine,core_area_um2,13734.4
+pitaya_engine,die_area_um2,14272.1
+pitaya_engine,excepted_endpoints,0
+pitaya_engine,exceptions,2
+pitaya_engine,hold_slack_ns,0.005621
+pitaya_engine,period_ns,0.909
+pitaya_engine,power_mw,36.2059
+pitaya_engine,setup_slack_ns,0.019951
+pitaya_engine,synth_cells,28381
+pitaya_engine,timed_endpoints,35199
+pitaya_engine,wire_length_um,234003
