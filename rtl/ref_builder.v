@@ -345,7 +345,9 @@ module ref_builder (
 
     assign ref_valid = head_valid;
     assign ref_data  = entry[0][159:0];
-    assign ref_last  = entry[0][160];
+    // The queue storage has no reset, so the last flag is qualified to stay
+    // known while the port is idle.
+    assign ref_last  = head_valid & entry[0][160];
 
     // CREDIT AND STATUS
     always @(posedge clk) begin
