@@ -55,6 +55,7 @@
       "+test=idle",
       "+test=formats",
       "+test=edges",
+      "+test=boundary",
       "+test=pictures",
       "+test=core_reset",
       "+test=reg_reset",

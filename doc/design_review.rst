@@ -23,7 +23,8 @@ rows from our own runs. No requirement was eased.
      - high
      - Busy covers unfinished commands, pending write-back words, partly combined words, gathers in flight
        and valid outputs. The gate opens on the level of rec{n}_valid.
-     - +test=gating (picture end with no further command for that engine, long rec bursts), +test=pictures
+     - +test=gating (picture end with no further command for that engine, long rec bursts), +test=pictures,
+       assertion gate_open_while_busy in pitaya_tracker
    * - DR-2
      - An engine gated off before rst_n falls sees no edge during reset and keeps a half-taken block. At
        power-up the gates close before the engines are reset, and ref and chr valid stay unknown.
@@ -55,15 +56,16 @@ rows from our own runs. No requirement was eased.
      - Row g+4 follows all of row g. The tracker counts rows across pictures. The last row of a picture does
        not write back. Row 0 of the next picture waits for the previous picture's last row (see DR-12).
      - Murphi models with a picture boundary, +test=pictures (pictures 4 and 6 CTUs wide, back-pressure on
-       the trailing engine)
+       the trailing engine), +test=boundary, assertions row_after_write_backs and gather_after_write_back
+       in engine_ctrl
    * - DR-6
      - A gather raised one cycle past the engine's slot waits three cycles for the slot and six more, nine
        against the seven allowed.
      - high
      - Engines raise gathers only in their own slot phase, from a registered copy of the counter, so every
        gather returns six cycles after its request.
-     - pipeline Murphi model (including an engine that acts a cycle after its slot). No bench run sees the
-       gather latency directly.
+     - pipeline Murphi model (including an engine that acts a cycle after its slot), assertions
+       read_answered_in_six and response_only_for_read in pitaya_engine, request_at_slot in engine_ctrl
    * - DR-7
      - 4:2:0 64x64 CCLM units with 12 lanes: 16 luma samples a cycle give 4 down-sampled samples, so chroma
        cannot leave at 12 a cycle over a coding unit, and reading each sample once for Cb and once for Cr
@@ -108,7 +110,8 @@ rows from our own runs. No requirement was eased.
        picture's second-last row.
      - high
      - Row g writes back CTU c only after row g-1 has gathered range c+1 or finished its gathers.
-     - Murphi models (the weaker rule fails in them), +test=pictures
+     - Murphi models (the weaker rule fails in them), +test=pictures, +test=boundary (the weaker rule fails
+       at both of its boundaries), assertion write_back_after_gather in engine_ctrl
    * - DR-13
      - A PICTURE command changed the shadow configuration (format, width) under the previous picture's
        unfinished rows. A register reset did the same through the default values.

@@ -1273,4 +1273,27 @@ module engine_ctrl (
         end
     end
 
+    // ORDERING RULES
+    // The engine's share of the line-buffer order. The checks wait for a known
+    // reset, so a four-state start stays quiet.
+    row_after_write_backs: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !($past(trk_row_valid) && (trk_row != $past(trk_row))) || ($past(trk_written) == 7'd127));
+
+    write_back_after_gather: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(slot && choose_wb) || (pred_gathered == 7'd127) || (pred_gathered >= {1'b0, wb_stage_column} + 7'd2));
+
+    gather_after_write_back: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(slot && choose_gather) || (pred_written == 7'd127) || (pred_written >= {1'b0, gather_range} + 7'd1));
+
+    counts_only_rise: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (trk_row != $past(trk_row)) || ((trk_written >= $past(trk_written)) && (trk_gathered >= $past(trk_gathered))));
+
+    request_at_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !($past(rst_n) && !$past(slot)) ||
+        ((lb_req_valid === $past(lb_req_valid)) && (lb_req_write === $past(lb_req_write)) && (lb_req_word === $past(lb_req_word))));
+
+    // pred_* describe a new row from the fourth edge after trk_row changes.
+    request_on_settled_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !($past(slot) && lb_req_valid) || (trk_row == $past(trk_row, 4)));
+
 endmodule

@@ -188,4 +188,12 @@ module pitaya_tracker (
     assign engine_gate_enable = engine_enable_q;
     assign linebuf_gate_enable = linebuf_enable_q;
 
+    // GATE RULES
+    // The checks wait for a known reset, so a four-state start stays quiet.
+    gate_open_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (engine_busy & ~engine_enable_q) == 4'd0);
+
+    linebuf_gate_with_engines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (engine_enable_q == 4'd0) || linebuf_enable_q);
+
 endmodule

@@ -7,7 +7,7 @@ module pitaya_tb;
   // SIZES
   localparam int ENGINES = 4;
   localparam int CHR_WIDTH = 10 * CCLM_LANES;
-  localparam int REC_DEPTH = 32768;
+  localparam int REC_DEPTH = 65536;
   localparam int REF_DEPTH = 16384;
   localparam int CHR_DEPTH = 16384;
   localparam int BLOCK_DEPTH = 8192;
@@ -42,6 +42,12 @@ module pitaya_tb;
 
   localparam int AXI_TIMEOUT = 400;    // clk cycles for one access
   localparam int STALL_LIMIT = 20000;  // clk cycles without a beat while a case is open
+  localparam int BOUNDARY_HOLD = 7000;
+
+  // A CTU change on an engine costs no more than a block change once the row above is far enough ahead,
+  // because the engine gathers range c+2 while it works on CTU c.
+  localparam int SWITCH_LEAD = 1000;   // cycles the row above wrote back range c+2 before CTU c ended
+  localparam int SWITCH_LIMIT = 32;    // cycles from the last rec beat of CTU c to ref valid of CTU c+1
 
   // DESIGN PORTS
   logic         clk = 1'b0;
@@ -200,6 +206,8 @@ module pitaya_tb;
   int block_luma_end [ENGINES*BLOCK_DEPTH];
   int block_rec_end  [ENGINES*BLOCK_DEPTH];
   int block_chr_end  [ENGINES*BLOCK_DEPTH];
+  int block_command  [ENGINES*BLOCK_DEPTH];
+  longint command_cycle [COMMAND_DEPTH];
   longint block_first_ref_cycle [ENGINES*BLOCK_DEPTH];
   int command_total;
   int picture_total;
@@ -231,6 +239,11 @@ module pitaya_tb;
   bit hold_ref      [ENGINES];
   int hold_length   [ENGINES];
   int hold_left     [ENGINES];
+  longint ctu_finish [int];            // cycle of the last rec beat of each CTU, by {g, c}
+  longint block_rec_cycle [ENGINES];
+  bit     ref_seen [ENGINES];
+  int     switch_checks;
+  int     switch_longest;
   int stall_left    [PORTS];
   int stall_percent [PORTS];
   int stall_max     [PORTS];
@@ -258,6 +271,9 @@ module pitaya_tb;
   bit reg_first_cycle_seen;
   bit reg_first_cycle_access;
   int reg_window;             // 0 out of reset, 1 handshakes held low, 2 first register cycle after
+  bit joint_before;           // both synchronised resets asserted in the previous cycle
+  bit phase_known;
+  logic phase_before;
 
   // FIGURES
   longint ref_block_cycles_sum;
@@ -423,6 +439,41 @@ module pitaya_tb;
       chr_block[engine]++;
   endfunction
 
+  // CTU CHANGE
+  // Called when ref valid first rises for a block. At the first block of CTU c+1 in a row with r > 0, the
+  // gap to the last rec beat of CTU c is checked when the row above had written back range c+2 at least
+  // SWITCH_LEAD cycles before CTU c ended, and the block's command had reached the port by then. The
+  // write-back is taken as done when the row above finished CTU c+2, or CTU c+3 where that row is the
+  // first of its picture, whose write-backs can wait for the previous picture.
+  task automatic check_ctu_switch(input int engine);
+    logic [127:0] descriptor;
+    int index;
+    int gap;
+    logic [15:0] row;
+    logic [7:0] column;
+    logic [7:0] anchor;
+    index = engine*BLOCK_DEPTH + ref_block[engine];
+    descriptor = block_memory[index];
+    row = descriptor[127:112];
+    column = descriptor[111:104];
+    if (ref_block[engine] == 0 || descriptor[95:80] != 16'd0 || descriptor[103:96] == 8'd0 || column == 8'd0)
+      return;
+    anchor = descriptor[103:96] == 8'd1 ? column + 8'd2 : column + 8'd1;
+    if (!ctu_finish.exists({row, column - 8'd1}) || !ctu_finish.exists({row - 16'd1, anchor}))
+      return;
+    if (ctu_finish[{row - 16'd1, anchor}] + SWITCH_LEAD > block_rec_cycle[engine])
+      return;
+    if (command_cycle[block_command[index]] < 0 || command_cycle[block_command[index]] + 16 > block_rec_cycle[engine])
+      return;
+    gap = cycle - block_rec_cycle[engine];
+    switch_checks++;
+    if (gap > switch_longest)
+      switch_longest = gap;
+    if (gap > SWITCH_LIMIT)
+      error($sformatf("engine %0d: ref of %s valid %0d cycles after the last rec beat of the CTU before, limit %0d",
+                      engine, block_text(engine, ref_block[engine]), gap, SWITCH_LIMIT));
+  endtask
+
   // PORT ACTIVITY
   // Every stream input changes at the falling edge, and every handshake is decided there for the rising
   // edge that follows, so the bench never races the design's registers.
@@ -430,6 +481,7 @@ module pitaya_tb;
     bit quiet;
     bit held;
     bit core_window;
+    bit register_window;
     bit luma;
     bit allowed;
     bit any_take;
@@ -470,6 +522,7 @@ module pitaya_tb;
         first_command_seen = 1'b1;
         first_command_ns = posedge_ns;
       end
+      command_cycle[cmd_next] = cycle;
       if (cmd_data[63:60] >= 4'd4)
         expected_error[0] = 1'b1;
       if (cmd_data[63:60] == 4'd1) begin
@@ -499,6 +552,7 @@ module pitaya_tb;
             ref_block_count++;
           end
           ref_block[engine]++;
+          ref_seen[engine] = 1'b0;
         end
         ref_take[engine] = 1'b0;
       end
@@ -526,6 +580,10 @@ module pitaya_tb;
             unit_cycles += cycle - block_first_ref_cycle[index] + 1;
             unit_samples += block_samples(engine, rec_block[engine]);
           end
+          block_rec_cycle[engine] = cycle;
+          if (block_memory[index][95:88] + block_memory[index][79:72] == 128 &&
+              block_memory[index][87:80] + block_memory[index][79:72] == 128)
+            ctu_finish[{block_memory[index][127:112], block_memory[index][111:104]}] = cycle;
           rec_block[engine]++;
         end
         rec_take[engine] = 1'b0;
@@ -541,8 +599,12 @@ module pitaya_tb;
                             : ref_count[engine] >= block_ref_end[index])) begin
         hold_left[engine] = hold_length[engine];
         hold_block[engine] = -1;
-        $display("engine %0d held for %0d cycles %s the ref of %s", engine, hold_length[engine],
-                 hold_ref[engine] ? "before" : "after", block_text(engine, rec_block[engine]));
+        if (hold_ref[engine])
+          $display("engine %0d held for %0d cycles before the ref of %s", engine, hold_length[engine],
+                   block_text(engine, rec_block[engine]));
+        else
+          $display("engine %0d held for %0d cycles after the ref of %s", engine, hold_length[engine],
+                   block_text(engine, rec_block[engine]));
       end
       held = hold_left[engine] > 0;
       if (held)
@@ -594,6 +656,11 @@ module pitaya_tb;
           error($sformatf("rec%0d took chroma beat %0d of %s before its chr output was sent (%0d of %0d chr beats)",
                           engine, rec_next[engine], block_text(engine, rec_block[engine]), chr_count[engine],
                           block_chr_end[index]));
+      end
+
+      if (ref_valid[engine] === 1'b1 && !ref_seen[engine] && streaming && ref_block[engine] < block_total[engine]) begin
+        ref_seen[engine] = 1'b1;
+        check_ctu_switch(engine);
       end
 
       ref_take[engine] = ref_valid[engine] === 1'b1 && ref_ready[engine];
@@ -677,6 +744,21 @@ module pitaya_tb;
         end
       endcase
     end
+
+    // REGISTER CLOCK PHASE
+    // s_axil_phase is high in every cycle that follows a cycle with both synchronised resets asserted, and
+    // alternates otherwise, so a reset of one domain alone leaves the other its clk_reg edges.
+    register_window = reg_low_edges >= 2 || reg_high_edges == 1;
+    if (phase_known) begin
+      if (joint_before && s_axil_phase !== 1'b1)
+        error($sformatf("s_axil_phase is %b in a joint reset, expected 1", s_axil_phase));
+      if (!joint_before && s_axil_phase !== ~phase_before)
+        error($sformatf("s_axil_phase is %b after %b outside a joint reset, expected it to alternate",
+                        s_axil_phase, phase_before));
+    end
+    phase_known = phase_known || joint_before;
+    phase_before = s_axil_phase;
+    joint_before = core_window && register_window;
 
     // UNKNOWN OUTPUTS
     if (started) begin
@@ -992,6 +1074,43 @@ module pitaya_tb;
       abort($sformatf("case %s: %0d PICTURE commands and ERROR %0d from its commands, summary.hex %0d and %0d",
                       name, picture, case_error, picture_total, summary[10]));
 
+    // The command of every block, for the CTU change check
+    begin
+      int row_base;
+      int height;
+      int target;
+      int next_block [ENGINES];
+      row_base = 0;
+      height = 0;
+      target = 0;
+      picture = 0;
+      foreach (next_block[engine])
+        next_block[engine] = 0;
+      for (int command = 0; command < command_total; command++) begin
+        command_cycle[command] = -1;
+        case (command_memory[command][63:60])
+          4'd1: begin
+            if (!bad_config(picture_memory[picture])) begin
+              row_base += height;
+              height = picture_memory[picture][23:16];
+            end
+            picture++;
+          end
+          4'd2: target = (row_base + command_memory[command][7:0]) % ENGINES;
+          4'd3: begin
+            if (next_block[target] < BLOCK_DEPTH)
+              block_command[target*BLOCK_DEPTH + next_block[target]] = command;
+            next_block[target]++;
+          end
+          default: ;
+        endcase
+      end
+      for (int engine = 0; engine < ENGINES; engine++)
+        if (next_block[engine] != block_total[engine])
+          abort($sformatf("case %s: %0d BLOCK commands for engine %0d, blocks%0d.hex has %0d", name,
+                          next_block[engine], engine, engine, block_total[engine]));
+    end
+
     // Block boundaries in each stream
     for (int engine = 0; engine < ENGINES; engine++) begin
       ref_end = 0;
@@ -1048,7 +1167,10 @@ module pitaya_tb;
       chr_count[engine] = 0;
       chr_block[engine] = 0;
       advance_chr_block(engine);
+      block_rec_cycle[engine] = 0;
+      ref_seen[engine] = 1'b0;
     end
+    ctu_finish.delete();
     first_command_seen = 1'b0;
     quiet_cycles = 0;
     case_complete = 1'b0;
@@ -1175,25 +1297,60 @@ module pitaya_tb;
     @(posedge clk);
     start_case("edges");
 
-    // The second row of the last picture waits until the first has written back every range, so each
-    // shared word is gathered after the tail-register merge of the range that follows it.
-    hold_at(0, 4, 0, 0, 9000, 1'b0);
+    // The second row of the 5-wide picture stops at the end of its CTU 1, the first point at which the
+    // commands of the first row's last CTU can pass it. The first row then writes back every range, so
+    // the second gathers ranges 3 and 4, and their shared word, after the tail-register merge of range 4.
+    hold_at(2, 6, 1, 3, 9000, 1'b0);
     wait_case_done();
     wait_idle();
     check_counters();
   endtask
 
+  function automatic int ctu_command(input int picture, input int row, input int column);
+    for (int command = 0; command < command_total; command++)
+      if (command_memory[command][63:60] == 4'd2 && command_memory[command][7:0] == row &&
+          command_memory[command][13:8] == column && picture_count(command) == picture + 1)
+        return command;
+    return -1;
+  endfunction
+
   task automatic run_boundary();
+    int reader;
     eager = 4'b0000;
     set_stalls(CMD_PORT, 1, 10, 3);
     @(posedge clk);
     start_case("boundary");
 
-    // The last row of pictures A and B stops at the last block of its CTU 0, before it has gathered range 2,
-    // while the first row of the next picture runs ahead to its write-backs. A write-back of range 1 by that
-    // row before the held row has gathered range 2 puts its end word over samples the held row still needs.
+    // Between A and B, and between B and C, the last row of the earlier picture stops at the last block of
+    // its CTU 0, before it has gathered range 2, while the first row of the next picture runs ahead. That
+    // row must keep its write-back of range 1, whose end word holds samples the held row still needs, and
+    // the luma of its CTU 2 waits for that write-back.
     hold_at(1, 1, 0, 3, 6000, 1'b1);
-    hold_at(3, 3, 0, 3, 6000, 1'b1);
+    hold_at(0, 4, 0, 3, 6000, 1'b1);
+
+    // Between C and D the middle row of C stops in its last CTU before writing back range 2, so the last
+    // row of C waits for that range while the first row of D writes back range 0. Range 2's first word is
+    // shared with range 1, so D's range 1 must wait for it. D's CTU 2 has 8x8 blocks, whose first chroma
+    // waits for the write-back of range 1 as well. The first row of D then stops at the end of its CTU 2,
+    // and the commands of D's second row wait until C's middle row has ended and written back range 2, so
+    // that row gathers range 1 after C's write and before D's range 2 would put the shared word right.
+    reader = ctu_command(3, 1, 0);
+    if (reader < 0)
+      abort("case boundary has no second row in its fourth picture");
+    hold_at(2, 6, 2, 3, BOUNDARY_HOLD, 1'b0);
+    cmd_pause = reader;
+
+    // Arming a hold replaces the one in progress, so engine 0's second hold waits for the first to end.
+    do
+      @(posedge clk);
+    while (hold_block[0] >= 0 || hold_left[0] > 0);
+    hold_at(0, 8, 2, 255, BOUNDARY_HOLD, 1'b0);
+    do
+      @(posedge clk);
+    while (rec_next[2] < rec_total[2]);
+    repeat (500)
+      @(posedge clk);
+    cmd_pause = COMMAND_DEPTH;
     wait_case_done();
     wait_idle();
     check_counters();
@@ -1516,6 +1673,8 @@ module pitaya_tb;
       stall_max[port] = 1;
     end
     quiet_cycles = 0;
+    switch_checks = 0;
+    switch_longest = 0;
     config_request = 1'b0;
     config_picture = 0;
     config_ready_for = -1;
@@ -1533,6 +1692,9 @@ module pitaya_tb;
     reg_first_cycle_seen = 1'b1;
     reg_first_cycle_access = 1'b0;
     reg_window = 0;
+    joint_before = 1'b0;
+    phase_known = 1'b0;
+    phase_before = 1'b0;
     ref_block_cycles_sum = 0;
     ref_block_cycles_max = 0;
     ref_block_count = 0;
@@ -1586,6 +1748,7 @@ module pitaya_tb;
 
     repeat (20)
       @(posedge clk);
+    $display("CTU changes checked %0d, longest %0d cycles", switch_checks, switch_longest);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -4,6 +4,7 @@ import argparse
 import math
 import os
 import random
+import re
 import sys
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -13,10 +14,18 @@ sys.path.insert(0, os.path.join(REPOSITORY, "model", "reference"))
 import pitaya_model as model  # noqa: E402
 
 DEFAULT_SEED = 20240611
-DEFAULT_LANES = 8
 FORMAT_VERSION = 1
 GENERATOR = "tests/generate_cases.py"
 TILE = 64
+
+
+# The chr files follow the lane count that the RTL is built with.
+def design_lanes():
+    with open(os.path.join(REPOSITORY, "rtl", "pitaya_params.vh")) as handle:
+        found = re.search(r"CCLM_LANES\s*=\s*(\d+)", handle.read())
+    if not found:
+        raise SystemExit("rtl/pitaya_params.vh does not set CCLM_LANES")
+    return int(found.group(1))
 
 
 # PICTURE CONTENT
@@ -194,13 +203,14 @@ def case_workload():
 
 
 def case_formats():
-    return [PicturePlan(model.CHROMA_422, 0, 1, 2, [4, 1], cclm_share=0.75, filter_share=0.5),
-            PicturePlan(model.CHROMA_420, 1, 1, 3, [3, 0, 2], cclm_share=0.6, filter_share=0.5,
+    return [PicturePlan(model.CHROMA_422, 0, 1, 2, [1, 4], cclm_share=0.75, filter_share=0.5),
+            PicturePlan(model.CHROMA_420, 1, 1, 4, [1, 0, 2, 3], cclm_share=0.6, filter_share=0.5,
                         flat_ctus=[(2, 0)])]
 
 
 def case_edges():
-    return [PicturePlan(model.CHROMA_420, 0, 1, 1, [3], cclm_share=0.8),
+    return [PicturePlan(model.CHROMA_420, 0, 33, 2, [4], cclm_share=0.2),
+            PicturePlan(model.CHROMA_420, 0, 1, 1, [3], cclm_share=0.8),
             PicturePlan(model.CHROMA_420, 0, 2, 2, [2, 3, 4, 2], cclm_share=0.4),
             PicturePlan(model.CHROMA_420, 1, 5, 2, [4, 3, 2, 3, 4, 2, 4, 3, 4, 2], cclm_share=0.3,
                         flat_ctus=[(1, 3)])]
@@ -216,7 +226,15 @@ def case_burst():
 
 
 def case_rows():
-    return [PicturePlan(model.CHROMA_420, 0, 1, 5, [4], cclm_share=0.5, filter_share=0.5)]
+    return [PicturePlan(model.CHROMA_420, 0, 1, 9, [4], cclm_share=0.5, filter_share=0.5)]
+
+
+def case_boundary():
+    return [PicturePlan(model.CHROMA_420, 0, 3, 2, [4], cclm_share=0.5, filter_share=0.5),
+            PicturePlan(model.CHROMA_420, 0, 3, 3, [4], cclm_share=0.5, filter_share=0.5),
+            PicturePlan(model.CHROMA_420, 0, 3, 3, [4], cclm_share=0.5, filter_share=0.5),
+            PicturePlan(model.CHROMA_420, 0, 5, 2, [4, 4, 1, 4, 4, 4, 2, 4, 4, 4], cclm_share=1.0,
+                        filter_share=0.5)]
 
 
 def case_errors():
@@ -239,6 +257,7 @@ CASES = {
     "pictures": (case_pictures, None),
     "burst": (case_burst, None),
     "rows": (case_rows, None),
+    "boundary": (case_boundary, None),
     "errors": (case_errors, errors_extra_commands),
 }
 
@@ -417,7 +436,8 @@ def statistics(result, cycles):
 def main():
     parser = argparse.ArgumentParser(description="Write the generated test cases of the testbench")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
-    parser.add_argument("--lanes", type=int, default=DEFAULT_LANES, help="CCLM_LANES of the chr files")
+    parser.add_argument("--lanes", type=int, default=design_lanes(),
+                        help="CCLM_LANES of the chr files (default: rtl/pitaya_params.vh)")
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--check", action="store_true",
