@@ -1275,25 +1275,26 @@ module engine_ctrl (
 
     // ORDERING RULES
     // The engine's share of the line-buffer order. The checks wait for a known
-    // reset, so a four-state start stays quiet.
-    row_after_write_backs: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // reset and skip the first 20 ns, so neither a four-state nor a random start
+    // state is judged before the power-up reset has acted.
+    row_after_write_backs: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         !($past(trk_row_valid) && (trk_row != $past(trk_row))) || ($past(trk_written) == 7'd127));
 
-    write_back_after_gather: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    write_back_after_gather: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         !(slot && choose_wb) || (pred_gathered == 7'd127) || (pred_gathered >= {1'b0, wb_stage_column} + 7'd2));
 
-    gather_after_write_back: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    gather_after_write_back: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         !(slot && choose_gather) || (pred_written == 7'd127) || (pred_written >= {1'b0, gather_range} + 7'd1));
 
-    counts_only_rise: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    counts_only_rise: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         (trk_row != $past(trk_row)) || ((trk_written >= $past(trk_written)) && (trk_gathered >= $past(trk_gathered))));
 
-    request_at_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    request_at_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         !($past(rst_n) && !$past(slot)) ||
         ((lb_req_valid === $past(lb_req_valid)) && (lb_req_write === $past(lb_req_write)) && (lb_req_word === $past(lb_req_word))));
 
     // pred_* describe a new row from the fourth edge after trk_row changes.
-    request_on_settled_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    request_on_settled_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         !($past(slot) && lb_req_valid) || (trk_row == $past(trk_row, 4)));
 
 endmodule

@@ -121,13 +121,15 @@ module pitaya_engine (
     // GATHER LATENCY
     // A read loaded into the request register at a slot edge is in the response
     // register exactly six edges later, and nothing else puts a response there.
-    // The checks wait for a known reset, so a four-state start stays quiet, and a
-    // reset of at least four cycles cannot fall between the checked edges.
-    read_answered_in_six: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    // The checks wait for a known reset and skip the first 20 ns, so neither a
+    // four-state nor a random start state is judged before the power-up reset
+    // has acted, and a reset of at least four cycles cannot fall between the
+    // checked edges.
+    read_answered_in_six: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $time < 20)
         !($past(reset_n, 3) && $past(reset_n, 6) && $past(slot, 7) && $past(lb_req_valid && !lb_req_write, 6)) ||
         response_valid);
 
-    response_only_for_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    response_only_for_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $time < 20)
         !response_valid || ($past(slot, 7) && $past(lb_req_valid && !lb_req_write, 6)));
 
     // NEIGHBOUR STORE

@@ -189,11 +189,13 @@ module pitaya_tracker (
     assign linebuf_gate_enable = linebuf_enable_q;
 
     // GATE RULES
-    // The checks wait for a known reset, so a four-state start stays quiet.
-    gate_open_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The checks wait for a known reset and skip the first 20 ns, so neither a
+    // four-state nor a random start state is judged before the power-up reset
+    // has acted.
+    gate_open_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         (engine_busy & ~engine_enable_q) == 4'd0);
 
-    linebuf_gate_with_engines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    linebuf_gate_with_engines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         (engine_enable_q == 4'd0) || linebuf_enable_q);
 
 endmodule
