@@ -9,7 +9,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "make ci          checks run on every landing (sources, bench, engine placement, equivalence, early sign-off)"
+	@echo "make ci          checks run on every landing (sources, bench, coverage, mutants, placement, equivalence, early sign-off, reset check)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model       model-check the line-buffer ordering (outside CI)"
 	@echo "make place       every level through global placement"
@@ -29,8 +29,9 @@ model:
 	$(MAKE) -C model/ordering
 
 # SIGN-OFF OF THE SOURCES
-# lock, design and bench need only the sources; each level gets its own folder.
-FRONT_CHECKS ?= lock,design,bench
+# These checks need only the sources; each level gets its own folder, and the
+# three levels run side by side in CI.
+FRONT_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: front $(addprefix front-,$(LEVELS))
 front: $(addprefix front-,$(LEVELS))
@@ -56,7 +57,8 @@ $(addprefix early-,$(LEVELS)): early-%: place-%
 # Sources first, then the engine's flow with its own checks, then the other
 # levels placed and every level's constraints judged on its placed DEF.
 .PHONY: ci ci-sources ci-layout
-ci-sources: model-self-test cases-check front
+ci-sources: model-self-test cases-check reset-x
+	$(MAKE) --no-print-directory -j 3 front SIGNOFF_CORES=4
 
 cases-check:
 	python3 tests/generate_cases.py --check

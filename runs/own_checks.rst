@@ -1,0 +1,331 @@
+Own checks
+==========
+
+These checks cover what sign-off does not measure: unknown control outputs after reset, the scan
+chains, the SLVT share, idle power, the IR drop of the levels added together and flat timing across the
+hierarchy. Each is a make target in ``tools/checks.mk`` and exits non-zero on a miss. The netlist checks
+take ``STAGE=placed`` (the default: ``3_3_place_gp.v`` of each level, wires estimated from the placement)
+or ``STAGE=final`` (``6_final.v`` and ``6_final.spef``).
+
+Runs:
+
+- placed: commit c713d3c, exported at 17:43 UTC into a scratch folder and placed there with ``make place``,
+  then every target below except ``ir-sum``, from 18:23 to 20:46 UTC.
+- routed: the working tree of 2026-12-20 at 19:20 UTC (commit 2d57cc1 and the changes then open), with
+  the final netlists and parasitics of the engine (18:33), the line buffer (18:28) and the top (19:00)
+  copied aside so that later runs of the flow could not change them under the checks.
+- RTL: ``reset-x`` again on the working tree at 20:49 UTC (commit 8b242a1).
+
+The figures below name the run they come from. Slacks in ps, power in mW.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 12 32
+
+   * - target
+     - what it reads
+     - time
+     - result
+   * - ``reset-x``
+     - the RTL of ``designs/pitaya_top.json``, ``tests/reset_x_tb.sv``
+     - 1 s
+     - FAIL on both runs, PASS on 8b242a1
+   * - ``reset-x-netlist``
+     - the netlists of STAGE, the same testbench
+     - 2 s
+     - FAIL, ``ref*_last`` and ``scan_out`` unknown (both runs)
+   * - ``scan-shift``
+     - the netlists of STAGE, ``tests/scan_shift_tb.sv``
+     - 5 s
+     - PASS, twelve chains (both runs)
+   * - ``slvt-share``
+     - the netlists of STAGE
+     - 1 s
+     - PASS, 9.0% placed, 9.8% routed
+   * - ``idle-power``
+     - the netlists and parasitics of STAGE, the testbench's idle and workload runs
+     - 19 min placed, 22 min routed
+     - FAIL, 17.9% placed, 21.1% routed
+   * - ``ir-sum``
+     - ``build/signoff/LEVEL/report.json`` of the three levels
+     - 1 s
+     - FAIL, the top's sign-off report has no ir check
+   * - ``flat-timing``
+     - the netlists and parasitics of STAGE, ``constraints/pitaya_top.sdc``
+     - 6 min placed, 11 to 13 min routed
+     - FAIL (see below)
+
+Four-state reset
+----------------
+
+``tests/reset_x_tb.sv`` runs the top in the simulator's four states from power-up. Both resets fall
+together for 8 cycles, then the core reset alone and then the register reset alone, each for 8 cycles
+with 64 idle cycles, a register write, two register reads and a NOP command around them. Data inputs are
+unknown whenever their valid is low. From the sixth edge of the power-up reset on, every clk edge (both
+edges, because clk_reg is a pulse in the clk high phase) is checked for an unknown ``cmd_ready``,
+``rec*_ready``, ``ref*_valid``, ``ref*_last``, ``chr*_valid``, ``chr*_last``, AXI4-Lite ready and valid
+outputs, ``s_axil_phase`` and ``scan_out``: 852 edges. On netlists the kit's cell models are used, with
+copies for the LVT and SLVT names, and 10 ps from clock to flop output so that registers behind a clock
+gate or a clock buffer do not race their data in a zero-delay run.
+
+Both runs fail on the same two outputs::
+
+    ERROR ref*_last unknown at 852 edges from 5.454 ns
+    ERROR scan_out unknown at 852 edges from 5.454 ns      (netlists only, bits 9 to 0)
+
+- ``ref_last`` is bit 160 of the head entry of ``ref_builder``'s output queue, which has no reset, so it
+  stays unknown until the first block. With ``ref_last`` ANDed with ``head_valid`` in a scratch copy of
+  c713d3c the RTL run passed (``checked 852 clk edges, 0 unknown control outputs``), and so does
+  commit 8b242a1, which qualifies it the same way. The netlists of both runs predate that change.
+- ``scan_out`` is the last flop of each chain while ``scan_en`` is low, and the chains of the engines and
+  the line buffer end on flops without a reset. The two top chains happen to end on reset flops.
+
+Every other control output is known at every edge after the resets, also through each reset alone.
+
+Seen to fail on a bad input: the passing scratch copy with the reset of ``bvalid_q`` taken out of
+``pitaya_regs`` gave ``s_axil_bvalid`` unknown from 5.454 ns, the AXI4-Lite ready outputs unknown from
+9.999 ns and ``ERROR the write to 008 got no response``, then ``RESET-X FAIL``, exit 1.
+
+Scan shift
+----------
+
+``tests/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1 and shifts a pseudo-random pattern
+into every chain at 100 MHz, with all other inputs floating. Flops start unknown, so a chain's length is
+the number of shifts until its output first shows a known value, and from then on the output must repeat
+the input that many shifts later, inverted when the length is odd (SDFH has only QN). ``scan_shift.py``
+then holds the two chains of each partition instance and of the top to the number of scan flops in that
+level's netlist. It runs each partition alone and the top with the partitions' netlists linked in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - instance
+     - placed, c713d3c
+     - routed, 19:20
+   * - 0 1, 2 3, 4 5, 6 7
+     - u_engine0 to u_engine3
+     - 2,650 + 2,651 of 5,301
+     - 2,650 + 2,651 of 5,301
+   * - 8 9
+     - u_linebuf
+     - 225 + 225 of 450
+     - 225 + 225 of 450
+   * - 10 11
+     - top (clk, clk_reg)
+     - 2,910 + 91 of 3,001
+     - 2,797 + 92 of 2,889
+
+All twelve chains shift through every scan flop, with the inversion their lengths give, 128 or more bits
+compared in each. Icarus Verilog gave the same lengths for the placed engine in 9 minutes, against 1 s in
+the simulator, and is not used.
+
+Seen to fail on a bad input: the placed engine netlist with the ``SI`` of one flop left open gave
+``ERROR chain 1: no known value at scan_out after 5429 shifts`` and ``2650 + none 5301 MISMATCH``,
+exit 1.
+
+SLVT share
+----------
+
+Standard cells by threshold in each netlist (taps, fill and decap left out), and over the whole design
+with each partition counted once for each of its instances in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - placed cells
+     - placed SLVT
+     - routed cells
+     - routed SLVT
+   * - pitaya_top
+     - 16,795
+     - 2.6%
+     - 16,819
+     - 6.1%
+   * - pitaya_engine
+     - 31,203
+     - 10.2%
+     - 32,375
+     - 10.7%
+   * - pitaya_linebuf
+     - 3,638
+     - 0.0%
+     - 5,221
+     - 0.1%
+   * - 4 engines, line buffer and top
+     - 145,245
+     - 9.0%
+     - 151,540
+     - 9.8%
+
+Every level is under the 35% limit and under the 25% planned. Seen to fail on a bad input: the placed
+engine netlist with every RVT cell renamed to SLVT gave 79.8% for the engine and 68.9% for the design,
+``FAIL above 35%``, exit 1.
+
+Idle power
+----------
+
+The figure rests on a gate-level run, not on RTL activity. Each bench run (``+test=workload`` and
+``+test=idle``) is simulated twice on the netlists of STAGE with the kit's cell models, registers
+starting from random values: once to check ``BENCH PASS`` and read the window that the bench prints
+(``workload_start_ns`` to ``workload_end_ns``, 25.9 to 19,339.9 ns, and ``idle_start_ns`` to
+``idle_end_ns``, 4,039.6 to 5,857.1 ns), then again with a second top (``tests/power_window.sv``) that
+dumps every net from the start of the window and ends the run at its end. OpenSTA reads the dump at the
+typical corner with the level's parasitics and the func constraints. Standard-cell power is the
+sequential, combinational and clock groups; macros are left out. Every pin of the design was annotated
+from the dump in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - workload
+     - idle
+     - idle / workload
+   * - placed, c713d3c, no clock tree
+     - 26.75 (sequential 19.2, clock 4.33)
+     - 4.78 (sequential 4.15)
+     - 17.9%
+   * - routed, 19:20, clock tree and extracted wires
+     - 32.44 (sequential 19.04, clock 9.83)
+     - 6.86 (sequential 4.00, clock 2.18)
+     - 21.1%
+
+Idle standard-cell power is above the 15% limit. It is almost all the top's own flops, which run on the
+free clock: about 3,000 scan flops at 1.38 uW each at the typical corner, 1,713 of them in dispatch and
+1,408 of those in its command queues, plus the top's clock tree in the routed run. The engines and the
+line buffer draw little more than leakage while their gates are closed.
+
+Without a tree, each clock gate drives all its registers alone, at about 19 ns of slew. The timer caps a
+pin's activity at one transition per slew, so the first placed run read 2.2 GHz of gated clock as
+63 MHz and gave 8.42 for the workload and 57% for idle. The script now gives the clock pins the
+sign-off limit on clock slew (60 ps) when there is no tree. The placed figure still lacks the clock
+buffers, and the top's clock net, driven by a port, is counted nowhere; it is an estimate until the
+routed figure replaces it. The routed run's parasitics come from extraction of each level, and the SRAMs
+are typical-only models.
+
+Seen to fail on bad inputs: a dump log without the window line (``has no power window, so the dump may
+cover the whole run``), an annotation of 92% (``only 92.0% of the pins have simulated activity in
+workload``), and the real figures against the 15% limit, each exit 1.
+
+IR drop over the levels
+-----------------------
+
+``ir_sum.py`` takes the drop of each supply net from the items ``drop/VDD`` and ``drop/VSS`` of the ir
+check in each level's sign-off report, adds the worst partition's to the top's for each rail, and holds
+the sum to 2%. A missing report, an early report, a report without the ir check, a drop item without a
+figure or a rail that one level does not report fails it.
+
+At 20:00 the engine (19:28, VDD 0.759%, VSS 0.770%) and the line buffer (18:52, VDD 0.211%, VSS 0.212%)
+have whole sign-off runs, and the top's run of 19:07 left ir out, so the check stops there::
+
+    ir_sum: build/signoff/pitaya_top/report.json has no ir check (not run: lock, design, ... ir, drc, ...)
+
+The engine's 0.770% on VSS leaves the top 1.230% on that rail.
+
+On reports made in a scratch folder from the line buffer's, with the line buffer's real figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top VDD / VSS
+     - engine VDD / VSS
+     - result
+   * - 1.2 / 0.7
+     - 0.9 / 0.6
+     - FAIL, VDD 2.100%
+   * - 1.2 / 0.7
+     - 0.5 / none
+     - FAIL, VSS has no figure in pitaya_engine
+   * - VDD "not in one piece"
+     - 0.9 / 0.6
+     - FAIL, drop/VDD has no figure
+   * - 0.8 / 0.75
+     - 0.9 / 0.6
+     - PASS, VDD 1.700%, VSS 1.350%
+
+Flat timing
+-----------
+
+One OpenSTA session for each mode and corner reads the three netlists, links the top with the four
+engine instances and the line buffer, reads the top's parasitics and each instance's with ``read_spef
+-path``, and then the top's SDC with ``SIGNOFF_MODE`` set. The slow corner is timed for setup and hold,
+the fast one for hold. A warning while linking, reading parasitics or constraints, or from
+``check_setup`` fails the session, as does a negative slack. Placed levels get wires estimated from the
+placement by OpenROAD and no clock tree, and the log says so (``no extracted parasitics, wires
+estimated from the placement``).
+
+One setting differs from sign-off's sessions. In shift and capture, the case analysis on ``test_mode``
+is removed, because the timer passes no clock edge through a clock gate whose test enable is held at 1,
+which left 39,135 endpoints of the partitions and the register file unclocked. ``test_mode`` then gets an
+input delay of 0 with hold on it false, because it is steady through a test: with its hold timed, the
+clock gates read -258.3 against their 330 ps of insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - placed, c713d3c
+     - routed, 19:20
+   * - func, slow, setup
+     - -687.8 / -1,652.1
+     - -0.4 / -0.4
+   * - func, slow, hold
+     - +18.0
+     - +35.6
+   * - func, fast, hold
+     - -4.6 / -20.7
+     - +11.1
+   * - shift, slow, setup and hold
+     - +4,018.5, +18.0
+     - +4,080.8, +26.1
+   * - shift, fast, hold
+     - -4.6 / -20.7
+     - +10.8
+   * - capture, slow, setup and hold
+     - +4,018.5, +18.0
+     - +4,080.8, +26.1
+   * - capture, fast, hold
+     - -4.6 / -20.7
+     - +10.8
+
+Placed, the worst setup path is ``u_strip.enable_copy[1]`` to ``rec1_ready``, where an INVxp33 drives
+35.6 fF with 1.6 ns of slew, and the worst hold paths end at the register files' ``raddr_in`` with
+50 ps of hold; neither repair nor hold buffers exist at global placement. Routed, one port path misses::
+
+    Startpoint: chr3_ready (input port clocked by clk)
+    Endpoint: u_engine3/u_pred.chr_last$_DFFE_PP_
+                          479.5  479.5   clock network delay (propagated)
+                          410.0  889.5 v input external delay
+         1    0.5   10.5   30.3  922.7 v hold6671/Y (BUFx2_ASAP7_75t_R)
+         1    0.6   10.6   28.1  950.8 v hold8330/Y (BUFx2_ASAP7_75t_R)
+                          407.5 1316.5   clock network delay (propagated)
+                                 -0.4   slack (VIOLATED)
+
+The input delay counts from the mean register arrival of the die (479.5), while engine 3's registers are
+clocked 72 ps earlier, and two hold buffers on the port take 58 ps.
+
+Seen to fail on bad inputs: the top placed at 17:04 linked with the engine placed at 17:34, whose
+``chr_data`` was 80 bits wide against the top's 60, gave ``FAIL link gave 4 warnings``, ``FAIL
+parasitics of top gave 400 warnings`` and 320 unconstrained ``chr*_data`` outputs; and the negative
+slacks above, each exit 1.
+
+In CI
+-----
+
+``reset-x`` runs on the RTL alone in about a second, and belongs in CI. ``reset-x-netlist``,
+``scan-shift`` and ``slvt-share`` take about 8 s together once every level is placed, so they fit after
+the placement of all three levels in CI. ``flat-timing`` (6 to 13 min), ``idle-power`` (about 20 min)
+and ``ir-sum`` (which needs whole sign-off runs) belong to ``make signoff``.
+
+Not checked
+-----------
+
+- ``ir-sum`` has not yet seen a top report with the ir check.
+- The placed power figure has no clock tree. Neither power run covers the raised clock of 870 ps.
+- Flat timing reads one set of parasitics for both corners, as ASAP7 has one set of rules.
+- The reset run does not check data outputs, and covers one NOP command and three register accesses.
