@@ -9,15 +9,15 @@ pitaya_engine,bench_ref_block_cycles_max,17
 pitaya_engine,bench_ref_blocks_timed,64
 pitaya_engine,bench_workload_end_ns,19339.9
 pitaya_engine,bench_workload_start_ns,25.907
-pitaya_engine,cell_area_um2,4668.69
+pitaya_engine,cell_area_um2,4742.84
 pitaya_engine,core_area_um2,13734.4
 pitaya_engine,die_area_um2,14272.1
 pitaya_engine,excepted_endpoints,0
 pitaya_engine,exceptions,2
-pitaya_engine,hold_slack_ns,0.005621
+pitaya_engine,hold_slack_ns,0.009882
 pitaya_engine,period_ns,0.909
-pitaya_engine,power_mw,36.2059
-pitaya_engine,setup_slack_ns,0.019951
-pitaya_engine,synth_cells,28381
+pitaya_engine,power_mw,36.296
+pitaya_engine,setup_slack_ns,0.019591
+pitaya_engine,synth_cells,29063
 pitaya_engine,timed_endpoints,35199
-pitaya_engine,wire_length_um,234003
+pitaya_engine,wire_length_um,235630
