@@ -24,3 +24,15 @@ route_signoff_first,2026-12-20 17:47,pitaya_engine,GDS,14.7,0,3.8,2,0,,sign-off 
 route_final,2026-12-20 18:10,pitaya_engine,GDS,20.0,0,5.6,2,0,7131,port buffers restored; constraints read again after global routing; sign-off FAIL on structure mutants and record only
 route_final_recheck,2026-12-20 18:36,pitaya_engine,GDS,20.0,0,5.6,2,0,7131,rerun of the final settings; sign-off FAIL on record only
 route_final_recheck,2026-12-20 18:48,pitaya_linebuf,GDS,61.0,0,13.5,0,0,12004,sign-off rerun on the same layout; FAIL on mutants and record only
+top_place_routed_views,2026-12-20 18:25,pitaya_top,global placement,31.8,0,,,,,partitions as routed views (engine 18:10; line buffer 18:01); slow and fast corners
+top_route_stock_layers,2026-12-20 18:42,pitaya_top,global route,,,,14517,,,failed: own clock trunk; channel beside engine 2 short of tracks at the platform's 25% layer adjustment
+top_route_queues_held,2026-12-20 18:53,pitaya_top,global route,48.4,0,,1437,,,failed: dispatch queues held above their engines; wns at global placement; M5 and M7 adjustment 10%
+top_route_first_routed,2026-12-20 18:55,pitaya_top,final report,17.6,0,6.6,0,0,,flow's reading; layer adjustments M3 10% M5 5% M7 0; partitions 5 to 27 ps late on extracted wires
+top_signoff_groups_1,2026-12-20 19:00,pitaya_top,sign-off groups,13.1,0,6.1,,,2296.8,12 groups; electrical failed on 3 slews
+top_route_response_held,2026-12-20 19:28,pitaya_top,global route,-117.7,,,2099,,,failed trial: response registers held above their engines; wns at global placement
+top_route_request_held,2026-12-20 19:57,pitaya_top,final report,14.1,0,12.6,0,0,,request register held beside the line buffer's pins; extraction rules in estimates; routed clock offsets and repair
+top_signoff_groups_2,2026-12-20 20:04,pitaya_top,sign-off groups,15.0,0,6.4,,,2191.3,12 groups; electrical failed on 4 slews (test_mode at the clock gates)
+top_route_engine_2017,2026-12-20 20:30,pitaya_top,global route,35.0,,,638,,,failed: engine re-routed at 20:17 with 198 ps of insertion; wns at global placement
+top_route_pin_keepouts,2026-12-20 20:42,pitaya_top,final report,9.8,0,14.5,1,0,,keep-outs beside the partitions' pins; one gcell edge one track over; router 9013 to 0 violations; GDS merged
+top_signoff_groups_3,2026-12-20 20:48,pitaya_top,sign-off groups,6.3,0,14.4,,,2194.7,all 12 groups pass; 289.2 mm of wire
+engine_signoff_pass,2026-12-20 20:51,pitaya_engine,sign-off,19.6,0,9.9,2,0,7131,SIGNOFF PASS at commit 8b242a1 (28 checks passed)
