@@ -21,3 +21,25 @@ pitaya_engine,setup_slack_ns,0.019591
 pitaya_engine,synth_cells,29063
 pitaya_engine,timed_endpoints,35199
 pitaya_engine,wire_length_um,235630
+pitaya_linebuf,bench_chroma_per_cycle_predicting,5.988
+pitaya_linebuf,bench_chroma_per_cycle_unit,3.952
+pitaya_linebuf,bench_cycles,21295
+pitaya_linebuf,bench_idle_end_ns,5857.14
+pitaya_linebuf,bench_idle_start_ns,4039.6
+pitaya_linebuf,bench_ref_block_cycles,17
+pitaya_linebuf,bench_ref_block_cycles_max,17
+pitaya_linebuf,bench_ref_blocks_timed,64
+pitaya_linebuf,bench_workload_end_ns,19339.9
+pitaya_linebuf,bench_workload_start_ns,25.907
+pitaya_linebuf,cell_area_um2,651.23
+pitaya_linebuf,core_area_um2,25437.1
+pitaya_linebuf,die_area_um2,26248.4
+pitaya_linebuf,excepted_endpoints,0
+pitaya_linebuf,exceptions,2
+pitaya_linebuf,hold_slack_ns,0.013532
+pitaya_linebuf,period_ns,0.909
+pitaya_linebuf,power_mw,57.7585
+pitaya_linebuf,setup_slack_ns,0.061046
+pitaya_linebuf,synth_cells,2827
+pitaya_linebuf,timed_endpoints,6315
+pitaya_linebuf,wire_length_um,185617
