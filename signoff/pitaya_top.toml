@@ -66,15 +66,15 @@ output_pct = [0, 50]
 # PARTITIONS
 [[macro]]
 name = "pitaya_engine"
-lef = "build/flow/pitaya_engine/views/pitaya_engine.lef"
+lef = "build/flow/pitaya_engine/views_routed/pitaya_engine.lef"
 gds = "build/flow/pitaya_engine/results/asap7/pitaya_engine/base/6_final.gds"
-lib = { slow = "build/flow/pitaya_engine/views/pitaya_engine_slow.lib", typical = "build/flow/pitaya_engine/views/pitaya_engine_typical.lib", fast = "build/flow/pitaya_engine/views/pitaya_engine_fast.lib" }
+lib = { slow = "build/flow/pitaya_engine/views_routed/pitaya_engine_slow.lib", typical = "build/flow/pitaya_engine/views_routed/pitaya_engine_typical.lib", fast = "build/flow/pitaya_engine/views_routed/pitaya_engine_fast.lib" }
 
 [[macro]]
 name = "pitaya_linebuf"
-lef = "build/flow/pitaya_linebuf/views/pitaya_linebuf.lef"
+lef = "build/flow/pitaya_linebuf/views_routed/pitaya_linebuf.lef"
 gds = "build/flow/pitaya_linebuf/results/asap7/pitaya_linebuf/base/6_final.gds"
-lib = { slow = "build/flow/pitaya_linebuf/views/pitaya_linebuf_slow.lib", typical = "build/flow/pitaya_linebuf/views/pitaya_linebuf_typical.lib", fast = "build/flow/pitaya_linebuf/views/pitaya_linebuf_fast.lib" }
+lib = { slow = "build/flow/pitaya_linebuf/views_routed/pitaya_linebuf_slow.lib", typical = "build/flow/pitaya_linebuf/views_routed/pitaya_linebuf_typical.lib", fast = "build/flow/pitaya_linebuf/views_routed/pitaya_linebuf_fast.lib" }
 
 # MEMORIES INSIDE THE PARTITIONS
 [[macro]]

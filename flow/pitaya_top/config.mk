@@ -6,16 +6,30 @@ export SDC_FILE = $(DESIGN_DIR)/../../constraints/pitaya_top.sdc
 
 # LIBRARIES
 # LVT first: it gives the flops, the clock buffers and the tap and tie cells.
-# The partitions come as the abstracts and timing views of their own runs.
+# The partitions come as the abstracts and timing views of their routed
+# databases, one view for each corner.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(WORK_HOME)/../pitaya_engine/views/pitaya_engine.lef \
-                         $(WORK_HOME)/../pitaya_linebuf/views/pitaya_linebuf.lef
-export ADDITIONAL_LIBS = $(WORK_HOME)/../pitaya_engine/views/pitaya_engine_slow.lib \
-                         $(WORK_HOME)/../pitaya_linebuf/views/pitaya_linebuf_slow.lib
-export GDS_ALLOW_EMPTY = fake.* pitaya_engine pitaya_linebuf
+PARTITION_VIEWS_DIR ?= views_routed
+export ADDITIONAL_LEFS = $(WORK_HOME)/../pitaya_engine/$(PARTITION_VIEWS_DIR)/pitaya_engine.lef \
+                         $(WORK_HOME)/../pitaya_linebuf/$(PARTITION_VIEWS_DIR)/pitaya_linebuf.lef
+export ADDITIONAL_LIBS = $(WORK_HOME)/../pitaya_engine/$(PARTITION_VIEWS_DIR)/pitaya_engine_slow.lib \
+                         $(WORK_HOME)/../pitaya_linebuf/$(PARTITION_VIEWS_DIR)/pitaya_linebuf_slow.lib
+export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/../pitaya_engine/$(PARTITION_VIEWS_DIR)/pitaya_engine_fast.lib \
+                              $(WORK_HOME)/../pitaya_linebuf/$(PARTITION_VIEWS_DIR)/pitaya_linebuf_fast.lib
+export ADDITIONAL_GDS = $(WORK_HOME)/../pitaya_engine/results/asap7/pitaya_engine/base/6_final.gds \
+                        $(WORK_HOME)/../pitaya_linebuf/results/asap7/pitaya_linebuf/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# Setup is repaired at the slow corner and hold at both, each corner with
+# the partitions' view of that corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../scripts/top_rc.tcl
 
 # FLOORPLAN
+export FASTROUTE_TCL = $(DESIGN_DIR)/../scripts/top_global_route_layers.tcl
 export DIE_AREA = 0 0 276.048 386.91
 export CORE_AREA = 0.54 0.54 275.508 386.37
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/top_macros.tcl
@@ -30,13 +44,35 @@ export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/check_grid.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/top_pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_strip_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_place_groups.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_strip.tcl
 
 # CLOCK TREE
+# The partitions' insertion delays, from their routed databases, set the
+# offsets of the gates' branches.
+export PARTITION_INSERTION_FILE = $(WORK_HOME)/partition_insertion.tcl
+export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/top_clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/post_cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_clock_offsets.tcl
+
+# REPAIR
+# Long nets in the channel, driven by small buffers, came out of extraction
+# up to 10% over the slew limit that repair had met on estimates.
+export SLEW_MARGIN = 15
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+# The channel runs full, so the router gets more rounds to find detours
+# through the rows between the engines.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_global_route.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_routed_repair.tcl
+export ROUTED_REPAIR_ARGS = -setup_margin 0 -hold_margin 5
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_final_timing.tcl

@@ -110,10 +110,10 @@ foreach port [$block getBTerms] {
 }
 puts "top_strip: $moved cells moved into the west strip"
 
-# The strip registers were held through global placement by
-# top_strip_registers.tcl, and legalisation may now move them.
+# The groups held through global placement (top_place_groups.tcl) may now
+# move in legalisation.
 foreach inst [$block getInsts] {
-    if {[string match u_strip.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
     }
 }

@@ -1,0 +1,104 @@
+# REPAIR ON THE ROUTED WIRES
+# The top's long wires run in the channel and, where it is full, round
+# through the rows between the engines, so their routes come out longer than
+# global routing had them. The clock offsets were set on placement estimates
+# too. So once routed, the design is extracted, the clock branches are timed
+# again, and the early ones get more delay buffers. Timing and slew are then
+# repaired on the extracted wires, and every net whose pins changed is
+# routed again.
+set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+proc read_extracted {} {
+    upvar 1 spef spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_extracted
+set ::clock_tree_built 1
+read_sdc [file normalize [file join [file dirname [info script]] .. .. constraints $::env(DESIGN_NAME).sdc]]
+
+# Pins of every net and place and cell of every instance, before the repair
+set block [ord::get_db_block]
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# CLOCK OFFSETS
+source [file join [file dirname [info script]] top_clock_branches.tcl]
+report_branches "on the routed wires"
+set aim 0
+foreach branch $::clock_branches {
+    set aim [expr {max($aim, [behind $branch slow])}]
+}
+set tolerance 8.0
+set added 0
+foreach branch $::clock_branches {
+    set location [lmap value [[$block findInst $branch] getLocation] {ord::dbu_to_microns $value}]
+    while {$aim - [behind $branch slow] > $tolerance} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $branch/A] \
+            -location $location -buffer_name clock_delay -net_name clock_delay
+        estimate_parasitics -placement
+        read_extracted
+        incr added
+    }
+}
+puts "top_clock: aim [format %.1f $aim] ps at the slow corner on the routed wires, $added delay buffers added"
+
+# TIMING AND SLEW
+# The constraints are read again, since the register nearest the mean clock
+# arrival may have changed with the offsets. The routing stage clears the
+# flow's repair margins, so they come from a setting of their own.
+read_sdc [file normalize [file join [file dirname [info script]] .. .. constraints $::env(DESIGN_NAME).sdc]]
+# Slew goes last, since hold repair put weak buffers at the far ends of
+# long wires.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing {*}$::env(ROUTED_REPAIR_ARGS)
+source [file join [file dirname [info script]] top_test_enable.tcl]
+detailed_placement
+
+# Nets whose pins were added, removed or moved lose their wires, so that the
+# router lays them again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set changed [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed $name 1
+    }
+}
+set rerouted 0
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+global_route -end_incremental
+puts "top_routed_repair: $rerouted nets routed again"
+detailed_route {*}$::all_args
