@@ -63,9 +63,11 @@ ci-sources: model-self-test cases-check reset-x
 cases-check:
 	python3 tests/generate_cases.py --check
 
+# CI places the top on the partitions' placed views, since it routes no
+# partition; the routed top reads their routed views.
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory place-pitaya_linebuf place-pitaya_top
-	$(MAKE) --no-print-directory check-floorplan-pitaya_linebuf check-floorplan-pitaya_top
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory place-pitaya_linebuf place-pitaya_top PARTITION_VIEWS_DIR=views
+	$(MAKE) --no-print-directory check-floorplan-pitaya_linebuf check-floorplan-pitaya_top PARTITION_VIEWS_DIR=views
+	$(MAKE) --no-print-directory early PARTITION_VIEWS_DIR=views
 
 ci: ci-sources ci-layout
