@@ -37,3 +37,4 @@ top_route_pin_keepouts,2026-12-20 20:42,pitaya_top,final report,9.8,0,14.5,1,0,,
 top_signoff_groups_3,2026-12-20 20:48,pitaya_top,sign-off groups,6.3,0,14.4,,,2194.7,all 12 groups pass; 289.2 mm of wire
 engine_signoff_pass,2026-12-20 20:51,pitaya_engine,sign-off,19.6,0,9.9,,0,7131,SIGNOFF PASS at commit 8b242a1 (28 checks passed); global-route overflow of the 20:17 re-route not read
 linebuf_signoff_open,2026-12-20 21:08,pitaya_linebuf,sign-off,61.0,0,13.5,0,0,12004,SIGNOFF OPEN at commit a3456ef: only mutants open (23 of 30); figures recorded
+top_signoff_whole,2026-12-20 21:06,pitaya_top,sign-off,6.3,0,14.4,,0,2194.7,FAIL on structure (70 unread inputs) levels (line buffer) and record; DRC LVS IR 0.71% and 27 checks pass; run in a copy with one list of open items
