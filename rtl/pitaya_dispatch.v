@@ -2,6 +2,7 @@
 module pitaya_dispatch (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     input  wire         cmd_valid,
     output wire         cmd_ready,
@@ -198,10 +199,12 @@ module pitaya_dispatch (
 
     // COMMAND QUEUES
     // Eight entries for each engine. The entry at the write pointer is free while
-    // its queue is not full, so it loads the decoded command in every cycle and a
-    // push only moves the pointer. This keeps the push decision off the storage
-    // enables. A pop needs the engine's clock enabled in that cycle, because a
-    // stopped engine keeps showing its last cmd_ready.
+    // its queue is not full, so it loads the decoded command in every cycle in
+    // which the main register holds one, and a push only moves the pointer. This
+    // keeps the push decision off the storage enables. The storage is clocked
+    // only in those cycles, because its clock pins would otherwise draw most of
+    // the idle power of the top. A pop needs the engine's clock enabled in that
+    // cycle, because a stopped engine keeps showing its last cmd_ready.
     reg [43:0] queue [0:31];
     reg [2:0]  write_pointer [0:3];
     reg [2:0]  read_pointer [0:3];
@@ -242,7 +245,16 @@ module pitaya_dispatch (
         end
     end
 
-    always @(posedge clk) begin : queue_write
+    wire queue_clk;
+
+    pitaya_clock_gate u_cg_queue (
+        .clk         (clk),
+        .enable      (main_valid),
+        .test_enable (test_mode),
+        .gated_clk   (queue_clk)
+    );
+
+    always @(posedge queue_clk) begin : queue_write
         integer entry;
         for (entry = 0; entry < 32; entry = entry + 1) begin
             if (!fifo_full[entry / 8] && ({29'd0, write_pointer[entry / 8]} == entry % 8)) begin

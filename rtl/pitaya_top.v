@@ -149,6 +149,7 @@ module pitaya_top (
     wire       register_gate_enable;
     wire [3:0] engine_clk;
     wire       linebuf_clk;
+    wire       channel_clk;
     wire [3:0] engine_gate_enable;
     wire       linebuf_gate_enable;
 
@@ -202,8 +203,18 @@ module pitaya_top (
         .gated_clk   (linebuf_clk)
     );
 
+    // The channel's registers change only while the line buffer runs, so they
+    // share its enable.
+    pitaya_clock_gate u_cg_channel (
+        .clk         (clk),
+        .enable      (linebuf_gate_enable),
+        .test_enable (test_mode),
+        .gated_clk   (channel_clk)
+    );
+
     // ENGINE SIGNALS
     wire [3:0]   rec_valid;
+    wire [9:0]   partition_scan_out;
     wire [3:0]   rec_ready;
     wire [3:0]   engine_rec_ready;
     wire [3:0]   engine_cmd_valid;
@@ -239,7 +250,7 @@ module pitaya_top (
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .scan_in       (scan_in[1:0]),
-        .scan_out      (scan_out[1:0]),
+        .scan_out      (partition_scan_out[1:0]),
         .cmd_valid     (engine_cmd_valid[0]),
         .cmd_ready     (engine_cmd_ready[0]),
         .cmd_data      (engine_cmd_data[63:0]),
@@ -279,7 +290,7 @@ module pitaya_top (
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .scan_in       (scan_in[3:2]),
-        .scan_out      (scan_out[3:2]),
+        .scan_out      (partition_scan_out[3:2]),
         .cmd_valid     (engine_cmd_valid[1]),
         .cmd_ready     (engine_cmd_ready[1]),
         .cmd_data      (engine_cmd_data[127:64]),
@@ -319,7 +330,7 @@ module pitaya_top (
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .scan_in       (scan_in[5:4]),
-        .scan_out      (scan_out[5:4]),
+        .scan_out      (partition_scan_out[5:4]),
         .cmd_valid     (engine_cmd_valid[2]),
         .cmd_ready     (engine_cmd_ready[2]),
         .cmd_data      (engine_cmd_data[191:128]),
@@ -359,7 +370,7 @@ module pitaya_top (
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .scan_in       (scan_in[7:6]),
-        .scan_out      (scan_out[7:6]),
+        .scan_out      (partition_scan_out[7:6]),
         .cmd_valid     (engine_cmd_valid[3]),
         .cmd_ready     (engine_cmd_ready[3]),
         .cmd_data      (engine_cmd_data[255:192]),
@@ -410,7 +421,7 @@ module pitaya_top (
         .rst_n      (core_rst_n),
         .scan_en    (scan_en),
         .scan_in    (scan_in[9:8]),
-        .scan_out   (scan_out[9:8]),
+        .scan_out   (partition_scan_out[9:8]),
         .req_valid  (linebuf_req_valid),
         .req_write  (linebuf_req_write),
         .req_owner  (linebuf_req_owner),
@@ -425,7 +436,7 @@ module pitaya_top (
     wire [1:0] slot_owner;
 
     pitaya_channel u_channel (
-        .clk               (clk),
+        .clk               (channel_clk),
         .rst_n             (core_rst_n),
         .slot_owner        (slot_owner),
         .engine_req_valid  (engine_req_valid),
@@ -461,6 +472,7 @@ module pitaya_top (
     pitaya_dispatch u_dispatch (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .test_mode           (test_mode),
         .cmd_valid           (cmd_valid),
         .cmd_ready           (cmd_ready),
         .cmd_data            (cmd_data),
@@ -573,9 +585,15 @@ module pitaya_top (
         .picture_height (picture_height)
     );
 
-    // TOP SCAN CHAINS
-    // The clk and clk_reg chains of the top are stitched in the layout.
+    // SCAN OUTPUTS
+    // Outside test mode the chains end on flops that no reset clears, so the
+    // outputs are held low there. The clk and clk_reg chains of the top are
+    // stitched in the layout, with gates of their own.
+    assign scan_out[9:0] = partition_scan_out & {10{test_mode}};
     assign scan_out[10] = 1'b0;
     assign scan_out[11] = 1'b0;
+
+    channel_clocked_while_active: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || $time < 20)
+        (engine_req_valid[slot_owner] | linebuf_rsp_valid | linebuf_req_valid | (|engine_rsp_valid)) |-> linebuf_gate_enable);
 
 endmodule
