@@ -51,7 +51,7 @@ proc gate_of {branch} {
 proc behind {branch corner} {
     set gate [gate_of $branch]
     if {$gate eq ""} {
-        return [mean_clock_arrival clk $corner]
+        return [mean_arrival [registers_behind $branch/Y] $corner]
     }
     set gated [get_nets -of_objects [get_pins $gate/GCLK]]
     foreach pin [get_pins -of_objects $gated -filter "direction == input"] {
@@ -66,7 +66,38 @@ proc behind {branch corner} {
             return [mean_clock_arrival [get_name $clock] $corner]
         }
     }
-    mean_clock_arrival clk $corner
+    mean_arrival [registers_behind $gate/GCLK] $corner
+}
+
+proc mean_arrival {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [pin_arrival $pin $corner]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# The clock pins of the top's registers that an output pin clocks, through
+# the buffers and inverters of its tree.
+proc registers_behind {driver} {
+    set pins {}
+    set nets [list [get_nets -of_objects [get_pins $driver]]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|INV|HB|CKINV)} [get_property $cell ref_name]]} {
+                lappend nets [get_nets -of_objects [get_pins [get_name $cell]/Y]]
+            } else {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "top_clock_branches: no registers behind $driver"
+    }
+    return $pins
 }
 
 proc report_branches {title} {
