@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(abspath build)/flow
 LEVELS := pitaya_engine pitaya_linebuf pitaya_top
 PARTITIONS := pitaya_engine pitaya_linebuf
-THREADS ?= 4
+THREADS ?= 8
 
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
@@ -52,11 +52,26 @@ RTL_FILES ?= $(wildcard rtl/*.v)
 PARAMS_DIR ?= rtl
 BLACKBOXES_pitaya_top := $(PARTITIONS)
 
+# STAMPS
+# A stage is redone when the content of its inputs changes, not their dates,
+# since a new checkout or a copied build folder dates every file anew. Each
+# stamp holds a digest of its stage's inputs and settings, and is written only
+# when that digest changes. The thread count is among the settings, because
+# runs repeat exactly only at the same count.
+.PHONY: FORCE
+FORCE:
+
+stamp = $(PYTHON) scripts/digest.py --output $(1) $(2)
+
 # SYNTHESIS
 define SYNTH_RULE
 $(1)_SYNTH := $(FLOW_BUILD)/$(1)/synth
 
-$$($(1)_SYNTH)/$(1).v: $$(RTL_FILES) $(PARAMS_DIR)/pitaya_params.vh $(CONSTRAINTS)/$(1).sdc tools/synth.tcl $$(MACRO_LIBS_$(1))
+$(FLOW_BUILD)/$(1)/synth.stamp: FORCE
+	@$$(call stamp,$$@,$$(RTL_FILES) $(PARAMS_DIR)/pitaya_params.vh $(CONSTRAINTS)/$(1).sdc tools/synth.tcl \
+	    $$(MACRO_LIBS_$(1)) --text "$$(THREADS) $$(BLACKBOXES_$(1)) $$(DONT_USE_CELLS) $$(COUNT_UNITS)")
+
+$$($(1)_SYNTH)/$(1).v: $(FLOW_BUILD)/$(1)/synth.stamp
 	@mkdir -p $$(@D)
 	@echo "synthesis of $(1)"
 	@cd $$(@D) && \
@@ -95,7 +110,11 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$$($(1)_RESULTS)/1_2_yosys.v \
     -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SYNTH)/$(1).v $(CONSTRAINTS)/$(1).sdc flow/$(1)/config.mk $$(wildcard flow/scripts/*.tcl) $$(MACRO_LEFS_$(1))
+$(FLOW_BUILD)/$(1)/layout.stamp: $$($(1)_SYNTH)/$(1).v FORCE
+	@$$(call stamp,$$@,$$($(1)_SYNTH)/$(1).v $(CONSTRAINTS)/$(1).sdc --flow-config flow/$(1)/config.mk \
+	    $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)) --text "$$(THREADS) $$(DONT_USE_CELLS) $$(FLOW_ARGS) $(if $(filter pitaya_top,$(1)),$$(PARTITION_VIEWS_DIR))")
+
+$$($(1)_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/$(1)/layout.stamp
 	@mkdir -p $$(@D)
 	rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*
 	cp $$< $$@
