@@ -71,3 +71,26 @@ ci-layout: ci-flow
 	$(MAKE) --no-print-directory early PARTITION_VIEWS_DIR=views
 
 ci: ci-sources ci-layout
+
+# FULL SIGN-OFF
+# Every level from its sources to GDS, the partitions' routed views for the
+# top, then a whole sign-off run of each level, one at a time, and the own
+# checks on the routed netlists. Every step runs even when an earlier one
+# fails, and the target fails if any did.
+SIGNOFF_LEVELS_FAILED = build/signoff/failed
+
+.PHONY: signoff layout
+layout:
+	$(MAKE) --no-print-directory -j 2 gds-pitaya_engine gds-pitaya_linebuf
+	$(MAKE) --no-print-directory views-pitaya_engine-routed views-pitaya_linebuf-routed
+	$(MAKE) --no-print-directory gds-pitaya_top
+
+signoff: layout
+	@mkdir -p build/signoff
+	@rm -f $(SIGNOFF_LEVELS_FAILED)
+	@for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || echo $$level >> $(SIGNOFF_LEVELS_FAILED); \
+	done
+	@$(MAKE) --no-print-directory -k own-checks STAGE=final || echo own-checks >> $(SIGNOFF_LEVELS_FAILED)
+	@if [ -s $(SIGNOFF_LEVELS_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LEVELS_FAILED))"; exit 1; fi
+	@echo "make signoff: every level signed off and every own check passed"

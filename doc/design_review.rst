@@ -143,6 +143,22 @@ rows from our own runs. No requirement was eased.
      - high
      - The command carries the CONFIG value of the cycle in which it was accepted at the port.
      - +test=pictures (CONFIG rewritten right after each PICTURE)
+   * - DR-17
+     - The first routed top drew 21.1% of full load at idle against the limit of 15%. The partitions drew
+       little more than leakage, but about 3,000 of the top's own flops ran on the free clock, 1,408 of them
+       in the dispatch queues and 783 in the channel.
+     - high
+     - The queue storage is clocked through u_dispatch.u_cg_queue (enabled by main_valid) and the channel
+       through u_cg_channel (the line buffer's enable). The top's clk chain crosses these gates, which
+       test_mode holds open in the test modes.
+     - idle-power on the routed netlists; assertion channel_clocked_while_active (fails in six bench runs
+       with the channel gate on engine 1's enable)
+   * - DR-18
+     - The engines' and line buffer's chains end on flops that no reset clears, so scan_out[9:0] stayed
+       unknown after reset in func mode on the netlists.
+     - low
+     - Every scan_out is ANDed with test_mode, the partition chains in the RTL and the top's at stitching.
+     - reset-x-netlist
 
 The runs +test=idle and +test=registers cover the idle limit and the register map, which no finding
 concerns.

@@ -172,7 +172,8 @@ Port timing is set against the mean clock arrival at the port registers. At 909 
 figure applies to every signal of its interface in both directions, and the minimum delay is 0. At 870 ps they
 are 435, 348 and 391 ps. Ports are driven by BUFx4_ASAP7_75t_R and loaded with 10 fF.
 
-The scan chains are stitched in layout. In the RTL scan_out is 0.
+The scan chains are stitched in layout. In the RTL scan_out is 0. In a netlist each scan_out passes an AND gate
+with test_mode, so it is 0 whenever test_mode is 0.
 
 Clocks
 ------

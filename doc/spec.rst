@@ -264,6 +264,19 @@ by the core's synchroniser.
 Gate enables are registered in the tracker and timed to the gates' clock pins, which lie ahead of the top's
 registers by the partition's insertion delay.
 
+The top has two more gates for its own storage, whose clock pins would otherwise draw most of the idle power
+(the routed top drew 21.1% of full load at idle without them, with 1,408 flops in the dispatch queues and 783
+in the channel on the free clock).
+
+* u_dispatch.u_cg_queue clocks the 32 queue entries. It is enabled by main_valid, the valid flag of dispatch's
+  main register, because an entry is written only in a cycle in which that register holds a command.
+* u_cg_channel clocks the channel's request and response registers with the line buffer's enable. A request
+  comes only from a busy engine and a response only to one, and the line buffer's gate is open while any
+  engine's is. An RTL assertion (channel_clocked_while_active) holds the enable high in every cycle in which
+  the channel holds or receives a request or a response.
+
+In the test modes test_mode holds both open, as it does the partitions' gates.
+
 Line buffer and gather
 ----------------------
 
@@ -765,8 +778,14 @@ Scan
 ----
 
 There are twelve chains, two in each engine, two in the line buffer and two in the top, one of the top's
-flops on clk and one of those behind u_cg_reg. Each chain lies behind one clock gate, so it needs no lockup
-latch, and the top wires the partition chains straight to scan_in and scan_out.
+flops on clk and one of those behind u_cg_reg. Each partition chain lies behind one clock gate, so it needs no
+lockup latch. The top's clk chain also takes the flops behind u_cg_queue and u_cg_channel. test_mode holds
+those gates open in the test modes, and the top's clock offsets clock them together with its free registers,
+so that chain needs no lockup latch either.
+
+The top wires the partition chains to scan_in and scan_out, and every scan_out is ANDed with test_mode. The
+last flop of a chain is often one that no reset clears, and without the gate scan_out would stay unknown after
+reset in func mode. The partition chains are gated in the RTL, the top's own at stitching.
 
 After the floorplan every flop but the reset synchronisers becomes SDFHx1, x2 or x3 of the same threshold.
 After the first global placement the chains are stitched in nearest-neighbour order, the two of a partition
@@ -841,6 +860,8 @@ Decisions
 * Row g writes back CTU c only after row g-1 has gathered range c+1 or finished its gathers.
 * While the core is in reset every partition gate is forced open and the west-strip enable copies are held at
   0.
+* The dispatch queue storage and the channel registers have clock gates of their own in the top.
+* scan_out is 0 outside test mode.
 * rec{n}_valid reaches the gate terms through a register in the west strip, so a stopped gate opens one cycle
   after rec{n}_valid rises, and the enable copies load from gate_held rather than from the gate's own term.
 * The line buffer's request inputs go straight to the SRAMs, which act as the request register.

@@ -42,7 +42,7 @@ export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/check_grid.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/top_scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/top_pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_place_groups.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_strip.tcl

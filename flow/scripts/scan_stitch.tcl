@@ -1,9 +1,7 @@
 # Chains are stitched by location after the first global placement: each
 # chain takes its flops in nearest-neighbour order, from the edge where its
 # scan ports lie. A chain holds the flops of one clock gate only, so it needs
-# no lockup latch, with one exception: the top's clk chain also takes the
-# flops behind the dispatch queue and channel gates, which test_mode holds
-# open in the test modes. SDFH has QN alone, so every stage inverts.
+# no lockup latch. SDFH has QN alone, so every stage inverts.
 
 set block [ord::get_db_block]
 
@@ -121,21 +119,6 @@ proc clock_source {flop} {
     }
 }
 
-# The top's own chains end on flops that no reset clears, so their outputs
-# pass an AND gate with test_mode, as the partitions' chains do in the RTL.
-proc gate_output {index} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm "scan_out\[$index\]"]
-    set chain_end [$port getNet]
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
-    set output [odb::dbNet_create $block "scan_out_gated_$index"]
-    $port disconnect
-    [$gate findITerm A] connect $chain_end
-    [$gate findITerm B] connect [port_net test_mode]
-    [$gate findITerm Y] connect $output
-    $port connect $output
-}
-
 # CHAINS
 set die [$block getDieArea]
 set flops {}
@@ -160,9 +143,6 @@ switch [$block getName] {
         set x [expr {([$die xMin] + [$die xMax]) / 2}]
         stitch [nearest_order $core_flops $x [$die yMax]] 10
         stitch [nearest_order $register_gate $x [$die yMax]] 11
-        gate_output 10
-        gate_output 11
-        global_connect
     }
     pitaya_linebuf {
         # Two halves of one path, from the west edge.
