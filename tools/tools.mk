@@ -117,7 +117,7 @@ $(FLOW_BUILD)/$(1)/layout.stamp: $$($(1)_SYNTH)/$(1).v FORCE
 $$($(1)_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/$(1)/layout.stamp
 	@mkdir -p $$(@D)
 	rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*
-	cp $$< $$@
+	cp $$($(1)_SYNTH)/$(1).v $$@
 	cp $(CONSTRAINTS)/$(1).sdc $$(@D)/1_2_yosys.sdc
 
 # Other tools read the placed design as DEF and Verilog.
