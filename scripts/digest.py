@@ -41,7 +41,7 @@ def main():
     parser.add_argument("--flow-config", type=pathlib.Path, action="append", default=[])
     parser.add_argument("--text", default="", help="settings that the stage also depends on")
     parser.add_argument("files", nargs="*", type=pathlib.Path)
-    arguments = parser.parse_args()
+    arguments = parser.parse_intermixed_args()
 
     files = list(arguments.files)
     for config in arguments.flow_config:
