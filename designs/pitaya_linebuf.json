@@ -20,49 +20,21 @@
     "sync": true
   },
   "bench": {
-    "top": "pitaya_tb",
+    "top": "pitaya_linebuf_tb",
     "files": [
-      "rtl/pitaya_sram_128x64.v",
-      "rtl/pitaya_rf_64x64.v",
-      "rtl/nbr_store.v",
-      "rtl/ref_builder.v",
-      "rtl/luma_downsample.v",
-      "rtl/cclm_model.v",
-      "rtl/cclm_predict.v",
-      "rtl/engine_ctrl.v",
-      "rtl/pitaya_engine.v",
-      "rtl/pitaya_sync.v",
-      "rtl/pitaya_clock_gate.v",
-      "rtl/pitaya_divider.v",
-      "rtl/pitaya_regs.v",
-      "rtl/pitaya_dispatch.v",
-      "rtl/pitaya_tracker.v",
-      "rtl/pitaya_merge.v",
-      "rtl/pitaya_strip.v",
-      "rtl/pitaya_channel.v",
-      "rtl/pitaya_top.v",
-      "tb/pitaya_tb.sv"
+      "tb/pitaya_linebuf_tb.sv"
     ],
-    "inc": [
-      "rtl"
-    ],
-    "data": [
-      "tests/cases"
-    ],
+    "inc": [],
+    "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=formats",
-      "+test=edges",
-      "+test=boundary",
-      "+test=pictures",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=gating",
-      "+test=registers"
-    ],
-    "instance": "dut.u_linebuf"
+      "+test=random",
+      "+test=windows",
+      "+test=hazards",
+      "+test=slots",
+      "+test=reset",
+      "+test=idle"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/reference/pitaya_model.py",
@@ -77,7 +49,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_ref_block_cycles",
+    "figure": "bench_read_latency_cycles",
     "claimed": null
   },
   "lineage": {

@@ -49,15 +49,6 @@ name = "scan_*"
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# The bench runs the whole top, so the engines' memories need their models here.
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/models/fakeram7_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.v"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
