@@ -148,9 +148,10 @@ rows from our own runs. No requirement was eased.
        little more than leakage, but about 3,000 of the top's own flops ran on the free clock, 1,408 of them
        in the dispatch queues and 783 in the channel.
      - high
-     - The queue storage is clocked through u_dispatch.u_cg_queue (enabled by main_valid) and the channel
-       through u_cg_channel (the line buffer's enable). The top's clk chain crosses these gates, which
-       test_mode holds open in the test modes.
+     - The queue storage is clocked through u_dispatch.u_cg_queue (enabled by main_valid), and the
+       channel's request register and each response register through gates of their own on the line
+       buffer's enable. The top's clk chain crosses these gates, which test_mode holds open in the test
+       modes.
      - idle-power on the routed netlists; assertion channel_clocked_while_active (fails in six bench runs
        with the channel gate on engine 1's enable)
    * - DR-18

@@ -270,10 +270,13 @@ in the channel on the free clock).
 
 * u_dispatch.u_cg_queue clocks the 32 queue entries. It is enabled by main_valid, the valid flag of dispatch's
   main register, because an entry is written only in a cycle in which that register holds a command.
-* u_cg_channel clocks the channel's request and response registers with the line buffer's enable. A request
-  comes only from a busy engine and a response only to one, and the line buffer's gate is open while any
-  engine's is. An RTL assertion (channel_clocked_while_active) holds the enable high in every cycle in which
-  the channel holds or receives a request or a response.
+* The channel's request register and each engine's response register have a gate of their own in
+  u_channel (u_cg_request and responses[n].u_cg_response), all on the line buffer's enable. A request comes
+  only from a busy engine and a response only to one, and the line buffer's gate is open while any engine's
+  is. An RTL assertion (channel_clocked_while_active) holds the enable high in every cycle in which the
+  channel holds or receives a request or a response. With one gate for the whole channel, the gated clock
+  net drew the four engines' response registers towards each other in global placement, and the top no
+  longer routed.
 
 In the test modes test_mode holds both open, as it does the partitions' gates.
 
@@ -779,7 +782,7 @@ Scan
 
 There are twelve chains, two in each engine, two in the line buffer and two in the top, one of the top's
 flops on clk and one of those behind u_cg_reg. Each partition chain lies behind one clock gate, so it needs no
-lockup latch. The top's clk chain also takes the flops behind u_cg_queue and u_cg_channel. test_mode holds
+lockup latch. The top's clk chain also takes the flops behind u_cg_queue and the channel's gates. test_mode holds
 those gates open in the test modes, and the top's clock offsets clock them together with its free registers,
 so that chain needs no lockup latch either.
 

@@ -2,6 +2,8 @@
 module pitaya_channel (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
+    input  wire         clock_enable,
     input  wire [1:0]   slot_owner,
 
     input  wire [3:0]   engine_req_valid,
@@ -35,10 +37,21 @@ module pitaya_channel (
     reg [119:0] req_data_q;
 
     wire owner_valid;
+    wire request_clk;
 
     assign owner_valid = engine_req_valid[slot_owner];
 
-    always @(posedge clk) begin
+    // The channel's registers change only while the line buffer runs, so each
+    // group shares the line buffer's enable. A gate for each group lets the
+    // placer keep the group beside the pins that it serves.
+    pitaya_clock_gate u_cg_request (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (test_mode),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
         if (!rst_n) begin
             req_valid_q <= 1'b0;
         end else begin
@@ -46,7 +59,7 @@ module pitaya_channel (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge request_clk) begin
         if (owner_valid) begin
             req_write_q <= engine_req_write[slot_owner];
             req_owner_q <= slot_owner;
@@ -65,35 +78,40 @@ module pitaya_channel (
 
     // RESPONSE REGISTERS
     // One register for each engine, placed beside it.
-    reg [3:0]   rsp_valid_q;
-    reg [159:0] rsp_data_q [0:3];
-    reg [3:0]   rsp_hit;
+    genvar engine;
+    generate
+        for (engine = 0; engine < 4; engine = engine + 1) begin : responses
+            wire       response_clk;
+            wire       hit;
+            reg        valid;
+            reg [159:0] data;
 
-    always @(*) begin : response_decode
-        integer engine;
-        for (engine = 0; engine < 4; engine = engine + 1) begin
-            rsp_hit[engine] = rsp_valid & (rsp_owner == engine[1:0]);
-        end
-    end
+            assign hit = rsp_valid & (rsp_owner == engine);
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            rsp_valid_q <= 4'd0;
-        end else begin
-            rsp_valid_q <= rsp_hit;
-        end
-    end
+            pitaya_clock_gate u_cg_response (
+                .clk         (clk),
+                .enable      (clock_enable),
+                .test_enable (test_mode),
+                .gated_clk   (response_clk)
+            );
 
-    always @(posedge clk) begin : response_data
-        integer engine;
-        for (engine = 0; engine < 4; engine = engine + 1) begin
-            if (rsp_hit[engine]) begin
-                rsp_data_q[engine] <= rsp_data;
+            always @(posedge response_clk) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                end else begin
+                    valid <= hit;
+                end
+            end
+
+            always @(posedge response_clk) begin
+                if (hit) begin
+                    data <= rsp_data;
+                end
             end
         end
-    end
+    endgenerate
 
-    assign engine_rsp_valid = rsp_valid_q;
-    assign engine_rsp_data = {rsp_data_q[3], rsp_data_q[2], rsp_data_q[1], rsp_data_q[0]};
+    assign engine_rsp_valid = {responses[3].valid, responses[2].valid, responses[1].valid, responses[0].valid};
+    assign engine_rsp_data = {responses[3].data, responses[2].data, responses[1].data, responses[0].data};
 
 endmodule

@@ -149,7 +149,6 @@ module pitaya_top (
     wire       register_gate_enable;
     wire [3:0] engine_clk;
     wire       linebuf_clk;
-    wire       channel_clk;
     wire [3:0] engine_gate_enable;
     wire       linebuf_gate_enable;
 
@@ -201,15 +200,6 @@ module pitaya_top (
         .enable      (linebuf_gate_enable),
         .test_enable (test_mode),
         .gated_clk   (linebuf_clk)
-    );
-
-    // The channel's registers change only while the line buffer runs, so they
-    // share its enable.
-    pitaya_clock_gate u_cg_channel (
-        .clk         (clk),
-        .enable      (linebuf_gate_enable),
-        .test_enable (test_mode),
-        .gated_clk   (channel_clk)
     );
 
     // ENGINE SIGNALS
@@ -436,8 +426,10 @@ module pitaya_top (
     wire [1:0] slot_owner;
 
     pitaya_channel u_channel (
-        .clk               (channel_clk),
+        .clk               (clk),
         .rst_n             (core_rst_n),
+        .test_mode         (test_mode),
+        .clock_enable      (linebuf_gate_enable),
         .slot_owner        (slot_owner),
         .engine_req_valid  (engine_req_valid),
         .engine_req_write  (engine_req_write),

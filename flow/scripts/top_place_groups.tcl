@@ -4,4 +4,5 @@
 source [file join [file dirname [info script]] top_strip_registers.tcl]
 source [file join [file dirname [info script]] top_dispatch_queues.tcl]
 source [file join [file dirname [info script]] top_request_registers.tcl]
+source [file join [file dirname [info script]] top_response_registers.tcl]
 source [file join [file dirname [info script]] top_pin_access.tcl]
