@@ -42,10 +42,9 @@ export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/check_grid.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/top_scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/top_pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_place_groups.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_strip.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_scan_stitch.tcl
 
 # CLOCK TREE
 # The partitions' insertion delays, from their routed databases, set the
@@ -72,7 +71,7 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_routed_repair.tcl
-export ROUTED_REPAIR_ARGS = -setup_margin 0 -hold_margin 5
+export ROUTED_REPAIR_ARGS = -setup_margin 0 -hold_margin 10
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_final_timing.tcl

@@ -84,21 +84,3 @@ foreach engine $engines above [concat [lrange $engines 1 end] {{}}] {
     incr held [hold_group $queue $gap 0.0 48.0]
 }
 puts "top_dispatch_queues: $held queue registers held above their engines"
-
-# QUEUE CLOCK GATE
-# The gate's enable comes from dispatch's main register in the north, and its
-# clock pins lie in all four gaps. Left free, the gate settles near the middle
-# of the die and draws the decode logic after it into the channel beside
-# engine 2's pins, so it is held at the channel end of the north queue's band.
-set gap [gap_of [lindex $engines end] {}]
-lassign $gap side direction bottom top
-set gate [$block findInst u_dispatch.u_cg_queue.u_icg]
-if {$gate eq "NULL"} {
-    error "top_dispatch_queues: no queue clock gate"
-}
-set y [expr {$bottom - $row_height}]
-set row [row_at $side $y]
-$gate setOrient [$row getOrient]
-$gate setLocation [expr {[[$row getBBox] xMin] + (($side - [[$row getBBox] xMin]) / $site_width) * $site_width}] [[$row getBBox] yMin]
-$gate setPlacementStatus FIRM
-puts "top_dispatch_queues: queue clock gate held at [ord::dbu_to_microns $side] [ord::dbu_to_microns $y] um"
