@@ -651,6 +651,16 @@ them. No macro is turned a quarter.
 * Rows are cut 2 um around every SRAM and 1 um around every partition at the top, and the macro placement
   halo is the same. A wider halo put blockages over the spines, the strip and the channel.
 
+Top placement. The partitions block M1 to M6, so every north-south wire of the top runs in the channel or on
+M7, and the placer's own choices overflowed the channel beside the engines' pin bands. During global
+placement the top therefore holds these groups in place and frees them for legalisation:
+
+* each engine's dispatch queue in the rows between the engines, above its engine,
+* the channel's request register beside the line buffer's request pins,
+* each bit of each engine's response register level with the engine pin that it drives, just outside the
+  2.5 um strip kept free of cells along each pin band, with the group's clock gate in its middle,
+* the strip registers at the west ends of the channels next to their rec ports.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
@@ -792,7 +802,9 @@ reset in func mode. The partition chains are gated in the RTL, the top's own at 
 
 After the floorplan every flop but the reset synchronisers becomes SDFHx1, x2 or x3 of the same threshold.
 After the first global placement the chains are stitched in nearest-neighbour order, the two of a partition
-as the two halves of one path from the edge of its scan pins. SDFH has only QN, so every stage inverts, and
+as the two halves of one path from the edge of its scan pins. The top's are stitched after its main global
+placement, once the groups that it holds in place have their places, and each top scan output gets a port
+buffer. SDFH has only QN, so every stage inverts, and
 the scan shift simulation expects that.
 
 ECO to 1.15 GHz
