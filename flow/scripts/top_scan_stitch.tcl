@@ -24,11 +24,16 @@ proc place_by_port {inst port} {
     $inst setPlacementStatus PLACED
 }
 
+# The port keeps a net of its own name. Left on the inner net, that name made
+# sign-off's equivalence check read the port as its own driver, a loop.
 proc insert_after {port master name} {
     set block [ord::get_db_block]
     set driven [$port getNet]
+    if {[$driven getName] eq [$port getName]} {
+        $driven rename "${name}_input"
+    }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block "${name}_net"]
+    set output [odb::dbNet_create $block [$port getName]]
     $port disconnect
     [$inst findITerm A] connect $driven
     [$inst findITerm Y] connect $output
