@@ -57,7 +57,8 @@ BLACKBOXES_pitaya_top := $(PARTITIONS)
 # since a new checkout or a copied build folder dates every file anew. Each
 # stamp holds a digest of its stage's inputs and settings, and is written only
 # when that digest changes. The thread count is among the settings, because
-# runs repeat exactly only at the same count.
+# runs repeat exactly only at the same count. Inputs that make builds, such as
+# the partitions' views, stay prerequisites so that they are built first.
 .PHONY: FORCE
 FORCE:
 
@@ -67,7 +68,7 @@ stamp = $(PYTHON) scripts/digest.py --output $(1) $(2)
 define SYNTH_RULE
 $(1)_SYNTH := $(FLOW_BUILD)/$(1)/synth
 
-$(FLOW_BUILD)/$(1)/synth.stamp: FORCE
+$(FLOW_BUILD)/$(1)/synth.stamp: $$(MACRO_LIBS_$(1)) FORCE
 	@$$(call stamp,$$@,$$(RTL_FILES) $(PARAMS_DIR)/pitaya_params.vh $(CONSTRAINTS)/$(1).sdc tools/synth.tcl \
 	    $$(MACRO_LIBS_$(1)) --text "$$(THREADS) $$(BLACKBOXES_$(1)) $$(DONT_USE_CELLS) $$(COUNT_UNITS)")
 
@@ -110,7 +111,7 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$$($(1)_RESULTS)/1_2_yosys.v \
     -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_BUILD)/$(1)/layout.stamp: $$($(1)_SYNTH)/$(1).v FORCE
+$(FLOW_BUILD)/$(1)/layout.stamp: $$($(1)_SYNTH)/$(1).v $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)) FORCE
 	@$$(call stamp,$$@,$$($(1)_SYNTH)/$(1).v $(CONSTRAINTS)/$(1).sdc --flow-config flow/$(1)/config.mk \
 	    $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)) --text "$$(THREADS) $$(DONT_USE_CELLS) $$(FLOW_ARGS) $(if $(filter pitaya_top,$(1)),$$(PARTITION_VIEWS_DIR))")
 
