@@ -258,8 +258,9 @@ if {[dict exists $target aspect]} {
 
 # SCAN CHAINS
 # Each chain runs from scan_in[k] through SI and QN to scan_out[k], inside
-# the level, with all of its flops on one clock source. Every scan flop is in
-# exactly one chain, and the reset synchronisers in none.
+# the level, with all of its flops on one clock source (at the top, the clk
+# chain also on the storage gates). Every scan flop is in exactly one chain,
+# and the reset synchronisers in none.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -312,6 +313,28 @@ proc source_of {net} {
     return ""
 }
 
+# The end of a chain behind its scan output: back through port buffers and
+# the AND gate with test_mode that holds the output low outside test mode.
+proc chain_end {port} {
+    set source [source_of [$port getNet]]
+    set inst [[ord::get_db_block] findInst $source]
+    if {$inst eq "NULL" || ![string match AND2* [[$inst getMaster] getName]]} {
+        return $source
+    }
+    set inputs [lmap pin {A B} {source_of [[$inst findITerm $pin] getNet]}]
+    set others [lsearch -all -inline -not -exact $inputs test_mode]
+    if {[llength $others] != 1} {
+        return $source
+    }
+    return [lindex $others 0]
+}
+
+# The top's storage gates (dispatch queue and channel) open with the rest in
+# the test modes, so the top's clk chain may also take their flops.
+proc storage_gate {source} {
+    expr {[string match u_dispatch.u_cg_queue.* $source] || [string match u_channel.*u_cg_* [string map {\\ {}} $source]]}
+}
+
 set scan_flops {}
 set successor {}
 foreach inst [$block getInsts] {
@@ -351,10 +374,14 @@ foreach index [dict get $target chains] {
         incr length
     }
     set out [$block findBTerm "scan_out\[$index\]"]
-    if {$out eq "NULL" || [source_of [$out getNet]] ne $current || $length == 0} {
+    if {$out eq "NULL" || [chain_end $out] ne $current || $length == 0} {
         lappend chain_faults "chain $index does not end at scan_out\[$index\]"
     }
-    if {[dict size $sources] != 1} {
+    set own_sources [dict keys $sources]
+    if {$level eq "pitaya_top"} {
+        set own_sources [lmap source $own_sources {expr {[storage_gate $source] ? [continue] : $source}}]
+    }
+    if {[llength $own_sources] != 1} {
         lappend chain_faults "chain $index has clock sources [dict keys $sources]"
     }
     puts "chain $index: $length flops, clock [dict keys $sources]"
@@ -369,7 +396,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The top wires each partition's chains straight to its own scan ports.
+# The top wires each partition's chains to its own scan ports, the outputs
+# through their gates and buffers.
 if {$level eq "pitaya_top"} {
     foreach {instance first} {u_engine0 0 u_engine1 2 u_engine2 4 u_engine3 6 u_linebuf 8} {
         foreach k {0 1} {
@@ -379,7 +407,7 @@ if {$level eq "pitaya_top"} {
                 if {[string match scan_in* $pin]} {
                     set wired [expr {[source_of [$iterm getNet]] eq $port}]
                 } else {
-                    set wired [expr {[source_of [[$block findBTerm $port] getNet]] eq $instance}]
+                    set wired [expr {[chain_end [$block findBTerm $port]] eq $instance}]
                 }
                 if {!$wired} {
                     lappend chain_faults "$instance/$pin not wired to $port"
