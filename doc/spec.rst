@@ -856,6 +856,16 @@ and pred_*. After a row change the engine therefore ignores pred_* for three cyc
 new row has arrived, and that guard is outside the models. Resets, clock gating, the 16-bit row wrap,
 pictures of one row and widths other than 3 and 4 CTUs are not modelled either.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit ``2edcb89``, the last change that the first full pass called for (the storage
+clock gates of the top, DR-17, and the gated scan outputs, DR-18). Every level was then built from its
+sources, signed off whole and checked by our own scripts (run record "Second full pass"). A later RTL change
+needs a reason from a report, a review or a failing test, given in its commit and in a run record, and takes
+every level it touches through the flow and sign-off again. Layout scripts, constraints and testbenches are
+not frozen.
+
 Decisions
 ---------
 

@@ -15,6 +15,9 @@ Runs:
   the final netlists and parasitics of the engine (18:33), the line buffer (18:28) and the top (19:00)
   copied aside so that later runs of the flow could not change them under the checks.
 - RTL: ``reset-x`` again on the working tree at 20:49 UTC (commit 8b242a1).
+- release: the clean clone of commit ``2866c94``, every level built by make and signed off whole (run
+  record "Second full pass"), then ``STAGE=final`` from 23:58 to 00:28 UTC and ``ir-sum`` at 00:45 on the
+  three whole sign-off reports. These are the figures of record.
 
 The figures below name the run they come from. Slacks in ps, power in mW.
 
@@ -32,31 +35,31 @@ Targets
    * - ``reset-x``
      - the RTL of ``designs/pitaya_top.json``, ``tests/reset_x_tb.sv``
      - 1 s
-     - FAIL on both runs, PASS on 8b242a1
+     - PASS (release); FAIL on the first two runs
    * - ``reset-x-netlist``
      - the netlists of STAGE, the same testbench
      - 2 s
-     - FAIL, ``ref*_last`` and ``scan_out`` unknown (both runs)
+     - PASS (release); FAIL on the first two runs, ``ref*_last`` and ``scan_out`` unknown
    * - ``scan-shift``
      - the netlists of STAGE, ``tests/scan_shift_tb.sv``
      - 5 s
-     - PASS, twelve chains (both runs)
+     - PASS, twelve chains (every run)
    * - ``slvt-share``
      - the netlists of STAGE
      - 1 s
-     - PASS, 9.0% placed, 9.8% routed
+     - PASS, 13.5% (release); 9.0% placed, 9.8% routed in the first runs
    * - ``idle-power``
      - the netlists and parasitics of STAGE, the testbench's idle and workload runs
      - 19 min placed, 22 min routed
-     - FAIL, 17.9% placed, 21.1% routed
+     - PASS, 9.2% (release); FAIL, 17.9% placed and 21.1% routed in the first runs
    * - ``ir-sum``
      - ``build/signoff/LEVEL/report.json`` of the three levels
      - 1 s
-     - FAIL, the top's sign-off report has no ir check
+     - PASS, VDD 1.624%, VSS 1.620% (release); FAIL before, no top report with ir
    * - ``flat-timing``
      - the netlists and parasitics of STAGE, ``constraints/pitaya_top.sdc``
      - 6 min placed, 11 to 13 min routed
-     - FAIL (see below)
+     - PASS in every mode and corner (release); FAIL -0.4 routed in the first runs
 
 Four-state reset
 ----------------
@@ -84,6 +87,10 @@ Both runs fail on the same two outputs::
   the line buffer end on flops without a reset. The two top chains happen to end on reset flops.
 
 Every other control output is known at every edge after the resets, also through each reset alone.
+
+In the release run both checks pass (``checked 852 clk edges, 0 unknown control outputs``). The engines
+qualify ``ref_last`` with the output queue's valid, and every ``scan_out`` passes an AND gate with
+``test_mode`` (DR-18).
 
 Seen to fail on a bad input: the passing scratch copy with the reset of ``bvalid_q`` taken out of
 ``pitaya_regs`` gave ``s_axil_bvalid`` unknown from 5.454 ns, the AXI4-Lite ready outputs unknown from
@@ -194,9 +201,14 @@ from the dump in both runs.
      - 32.44 (sequential 19.04, clock 9.83)
      - 6.86 (sequential 4.00, clock 2.18)
      - 21.1%
+   * - release, storage clock gates
+     - 32.44 (sequential 18.63, clock 9.93)
+     - 2.98 (sequential 0.95, clock 1.06)
+     - 9.2%
 
-Idle standard-cell power is above the 15% limit. It is almost all the top's own flops, which run on the
-free clock: about 3,000 scan flops at 1.38 uW each at the typical corner, 1,713 of them in dispatch and
+In the release run the top's dispatch queues and channel registers have clock gates of their own (DR-17),
+and idle power is 9.2% of full load. Before them it was above the 15% limit, almost all the top's own
+flops, which ran on the free clock: about 3,000 scan flops at 1.38 uW each at the typical corner, 1,713 of them in dispatch and
 1,408 of those in its command queues, plus the top's clock tree in the routed run. The engines and the
 line buffer draw little more than leakage while their gates are closed.
 
@@ -226,6 +238,15 @@ have whole sign-off runs, and the top's run of 19:07 left ir out, so the check s
     ir_sum: build/signoff/pitaya_top/report.json has no ir check (not run: lock, design, ... ir, drc, ...)
 
 The engine's 0.770% on VSS leaves the top 1.230% on that rail.
+
+In the release run all three levels have whole sign-off runs with ir (``make ir-sum``, 00:45 UTC)::
+
+    rail          pitaya_top   pitaya_engine  pitaya_linebuf       sum   limit
+    VDD               0.705%          0.759%          0.918%    1.624%   2.00% ok
+    VSS               0.722%          0.770%          0.898%    1.620%   2.00% ok
+
+The line buffer's drop rose from 0.21% to 0.92% of its own 1% once its own bench gave its activity: the
+random run keeps all eight banks busy in most cycles, which the engines never do.
 
 On reports made in a scratch folder from the line buffer's, with the line buffer's real figures:
 
@@ -271,27 +292,35 @@ clock gates read -258.3 against their 330 ps of insertion.
    * - mode, corner, check
      - placed, c713d3c
      - routed, 19:20
+     - release
    * - func, slow, setup
      - -687.8 / -1,652.1
      - -0.4 / -0.4
+     - +12.2
    * - func, slow, hold
      - +18.0
      - +35.6
+     - +37.9
    * - func, fast, hold
      - -4.6 / -20.7
      - +11.1
+     - +12.8
    * - shift, slow, setup and hold
      - +4,018.5, +18.0
      - +4,080.8, +26.1
+     - +3,960.8, +30.8
    * - shift, fast, hold
      - -4.6 / -20.7
      - +10.8
+     - +8.6
    * - capture, slow, setup and hold
      - +4,018.5, +18.0
      - +4,080.8, +26.1
+     - +3,960.8, +30.8
    * - capture, fast, hold
      - -4.6 / -20.7
      - +10.8
+     - +8.6
 
 Placed, the worst setup path is ``u_strip.enable_copy[1]`` to ``rec1_ready``, where an INVxp33 drives
 35.6 fF with 1.6 ns of slew, and the worst hold paths end at the register files' ``raddr_in`` with
@@ -309,6 +338,11 @@ Placed, the worst setup path is ``u_strip.enable_copy[1]`` to ``rec1_ready``, wh
 The input delay counts from the mean register arrival of the die (479.5), while engine 3's registers are
 clocked 72 ps earlier, and two hold buffers on the port take 58 ps.
 
+In the release run no path misses. The worst setup path at SS in func is ``chr1_ready`` into
+``u_engine1/u_pred.chr_data[37]`` (+12.2), which sign-off reads at +15.0 through the engine's view. The first try of that run read the top's parasitics with 40 warnings (``FAIL parasitics of
+top gave 40 warnings``): the nets of the scan outputs had lost the ports' names behind the new output
+buffers, and the script stopped it as it should. The top was built again with the names kept.
+
 Seen to fail on bad inputs: the top placed at 17:04 linked with the engine placed at 17:34, whose
 ``chr_data`` was 80 bits wide against the top's 60, gave ``FAIL link gave 4 warnings``, ``FAIL
 parasitics of top gave 400 warnings`` and 320 unconstrained ``chr*_data`` outputs; and the negative
@@ -325,7 +359,6 @@ and ``ir-sum`` (which needs whole sign-off runs) belong to ``make signoff``.
 Not checked
 -----------
 
-- ``ir-sum`` has not yet seen a top report with the ir check.
 - The placed power figure has no clock tree. Neither power run covers the raised clock of 870 ps.
 - Flat timing reads one set of parasitics for both corners, as ASAP7 has one set of rules.
 - The reset run does not check data outputs, and covers one NOP command and three register accesses.

@@ -8,7 +8,7 @@ first_placement_keepout_halo,2026-12-20 16:39,pitaya_top,global placement,-201.0
 first_placement_strip,2026-12-20 16:43,pitaya_top,global placement,-158.3,-3012,,,,,port cells moved into the west strip
 first_placement_final,2026-12-20 16:53,pitaya_engine,global placement,20.3,0,,,,,8 lanes; 52.2% utilisation
 first_placement_final,2026-12-20 16:53,pitaya_linebuf,global placement,43.0,0,,,,,46.6% utilisation
-first_placement_final,2026-12-20 16:53,pitaya_top,global placement,-157.3,-2489,,,,,RTL paths: AXI ready gating, merge counters, rec valid to gate enable
+first_placement_final,2026-12-20 16:53,pitaya_top,global placement,-157.3,-2489,,,,,RTL paths: AXI ready gating; merge counters; rec valid to gate enable
 top_timing_rtl_before,2026-12-20 17:14,pitaya_top,global placement,-692.5,-1963,,,,,6 lanes; before the top's RTL timing changes
 top_timing_rtl_after,2026-12-20 17:47,pitaya_engine,global placement,13.1,0,,,,,6 lanes; 51% utilisation; 31166 placed cells
 top_timing_rtl_after,2026-12-20 17:47,pitaya_linebuf,global placement,40.0,0,,,,,47% utilisation; 3639 placed cells
@@ -38,3 +38,12 @@ top_signoff_groups_3,2026-12-20 20:48,pitaya_top,sign-off groups,6.3,0,14.4,,,21
 engine_signoff_pass,2026-12-20 20:51,pitaya_engine,sign-off,19.6,0,9.9,,0,7131,SIGNOFF PASS at commit 8b242a1 (28 checks passed); global-route overflow of the 20:17 re-route not read
 linebuf_signoff_open,2026-12-20 21:08,pitaya_linebuf,sign-off,61.0,0,13.5,0,0,12004,SIGNOFF OPEN at commit a3456ef: only mutants open (23 of 30); figures recorded
 top_signoff_whole,2026-12-20 21:06,pitaya_top,sign-off,6.3,0,14.4,,0,2194.7,FAIL on structure (70 unread inputs) levels (line buffer) and record; DRC LVS IR 0.71% and 27 checks pass; run in a copy with one list of open items
+top_trial_one_channel_gate,2026-12-20 22:18,pitaya_top,global route,,,,3570,,,storage gates with one gate for the channel; queue gate free; global routing failed
+top_trial_queue_gate_north,2026-12-20 22:25,pitaya_top,detailed route,,,,1673,,,queue gate held at the north queue; router at 361566 violations in pass 4; stopped
+top_trial_clock_nets,2026-12-20 22:25,pitaya_top,detailed route,,,,1727,,,gated clock nets marked as clock nets; router stopped with 1871 violations
+top_trial_group_gates,2026-12-20 22:33,pitaya_top,detailed route,,,,312,,,a gate for each channel group held beside its engine; router stopped with 5071 violations
+top_trial_pinned_responses,2026-12-20 22:45,pitaya_top,sign-off groups,-6.8,,-2.6,1 edge,,,router clean; response register bits held level with their pins; 4 slew misses; 12 scan outputs without port buffer; clock aim 561 ps
+top_trial_free_queue_gate,2026-12-20 23:00,pitaya_top,sign-off groups,14.1,0,0.6,1 edge,,,router clean; queue gate free; chains stitched after global placement; scan outputs buffered; clock aim 494 ps
+release_engine_signoff,2026-12-20 23:15,pitaya_engine,sign-off,19.6,0,9.9,,0,4742.8,SIGNOFF PASS (27 checks) in a clean clone of 1df401c; final netlist identical to the first pass
+release_linebuf_signoff,2026-12-20 23:34,pitaya_linebuf,sign-off,61.0,0,13.5,,0,651.2,SIGNOFF PASS (27 checks) with its own bench; mutants 27 of 30 and 19 of 20; repeated at 00:34 on 2866c94 to record
+release_top_signoff,2026-12-20 23:53,pitaya_top,sign-off,14.1,0,0.6,,0,2192.9,SIGNOFF PASS (29 checks) in a clean clone of 2866c94; levels pass; IR 0.72%; idle power 9.2% by the own check

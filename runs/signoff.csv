@@ -21,16 +21,8 @@ pitaya_engine,setup_slack_ns,0.019591
 pitaya_engine,synth_cells,29063
 pitaya_engine,timed_endpoints,35199
 pitaya_engine,wire_length_um,235630
-pitaya_linebuf,bench_chroma_per_cycle_predicting,5.988
-pitaya_linebuf,bench_chroma_per_cycle_unit,3.952
-pitaya_linebuf,bench_cycles,21295
-pitaya_linebuf,bench_idle_end_ns,5857.14
-pitaya_linebuf,bench_idle_start_ns,4039.6
-pitaya_linebuf,bench_ref_block_cycles,17
-pitaya_linebuf,bench_ref_block_cycles_max,17
-pitaya_linebuf,bench_ref_blocks_timed,64
-pitaya_linebuf,bench_workload_end_ns,19339.9
-pitaya_linebuf,bench_workload_start_ns,25.907
+pitaya_linebuf,bench_cycles,31296
+pitaya_linebuf,bench_read_latency_cycles,2
 pitaya_linebuf,cell_area_um2,651.23
 pitaya_linebuf,core_area_um2,25437.1
 pitaya_linebuf,die_area_um2,26248.4
@@ -38,8 +30,31 @@ pitaya_linebuf,excepted_endpoints,0
 pitaya_linebuf,exceptions,2
 pitaya_linebuf,hold_slack_ns,0.013532
 pitaya_linebuf,period_ns,0.909
-pitaya_linebuf,power_mw,57.7585
+pitaya_linebuf,power_mw,61.9279
 pitaya_linebuf,setup_slack_ns,0.061046
 pitaya_linebuf,synth_cells,2827
 pitaya_linebuf,timed_endpoints,6315
 pitaya_linebuf,wire_length_um,185617
+pitaya_top,bench_chroma_per_cycle_predicting,5.988
+pitaya_top,bench_chroma_per_cycle_unit,3.952
+pitaya_top,bench_cycles,21295
+pitaya_top,bench_idle_end_ns,5857.14
+pitaya_top,bench_idle_start_ns,4039.6
+pitaya_top,bench_ref_block_cycles,17
+pitaya_top,bench_ref_block_cycles_max,17
+pitaya_top,bench_ref_blocks_timed,64
+pitaya_top,bench_workload_end_ns,19339.9
+pitaya_top,bench_workload_start_ns,25.907
+pitaya_top,cell_area_um2,2192.95
+pitaya_top,core_area_um2,106091
+pitaya_top,die_area_um2,106806
+pitaya_top,excepted_endpoints,18
+pitaya_top,exceptions,6
+pitaya_top,hold_slack_ns,0.000584
+pitaya_top,max_delays_ns,10.909
+pitaya_top,period_ns,0.909
+pitaya_top,power_mw,213.211
+pitaya_top,setup_slack_ns,0.014084
+pitaya_top,synth_cells,10378
+pitaya_top,timed_endpoints,25263
+pitaya_top,wire_length_um,269651
