@@ -96,12 +96,14 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call SYNTH_RULE,$(level))))
 
 # LAYOUT
-# The flow runs on the router's own executable. Its synthesis step only takes
+# The flow runs on the router's own executable, one stage at a time: its
+# makefile is not safe in parallel, and make signoff lays out both partitions
+# side by side. The flow's own tools take THREADS. Its synthesis step only takes
 # the netlist above: make is told that the netlist copy is old, and a new
 # netlist or new settings clear the results downstream.
 define LAYOUT_RULE
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-$(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(1)_FLOW = $$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
     WORK_HOME=$(FLOW_BUILD)/$(1) \
     OPENROAD_EXE=$$(LAYPNR) \
