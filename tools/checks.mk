@@ -14,11 +14,21 @@ ANNOTATED_LIMIT := 95
 # STAGE
 # placed: the netlists after global placement, with wires estimated from the
 # placement. final: the routed netlists with their extracted parasitics.
+# eco: the ECO databases at the raised clock, which the constraints take
+# from CLK_PERIOD.
 STAGE ?= placed
+POWER_PERIOD_NS ?= 0.909
 ifeq ($(STAGE),final)
 stage_netlist = $($(1)_RESULTS)/6_final.v
 stage_parasitics = $($(1)_RESULTS)/6_final.spef
 WIRES := extracted
+else ifeq ($(STAGE),eco)
+stage_netlist = $($(1)_RESULTS:/base=/eco)/6_final.v
+stage_parasitics = $($(1)_RESULTS:/base=/eco)/6_final.spef
+WIRES := extracted
+export CLK_PERIOD := $(ECO_PERIOD)
+POWER_PERIOD_NS := $(shell $(PYTHON) -c 'print($(ECO_PERIOD) / 1000)')
+REPORT_SUFFIX := _eco
 else
 stage_netlist = $($(1)_RESULTS)/3_3_place_gp.v
 stage_parasitics = $(CHECKS)/parasitics/$(1).spef
@@ -53,7 +63,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call PARASITICS_RULE,$(level))))
 
 .PHONY: parasitics
-parasitics: $(if $(filter final,$(STAGE)),,$(addprefix parasitics-,$(LEVELS)))
+parasitics: $(if $(filter final eco,$(STAGE)),,$(addprefix parasitics-,$(LEVELS)))
 
 # RESET
 # Four-state run of the top from power-up through a joint reset and each
@@ -114,8 +124,8 @@ SIGNOFF_REPORTS ?= build/signoff
 
 .PHONY: ir-sum
 ir-sum:
-	@$(PYTHON) scripts/ir_sum.py --top pitaya_top=$(SIGNOFF_REPORTS)/pitaya_top/report.json \
-	    $(foreach level,$(PARTITIONS),--partition $(level)=$(SIGNOFF_REPORTS)/$(level)/report.json) \
+	@$(PYTHON) scripts/ir_sum.py --top pitaya_top=$(SIGNOFF_REPORTS)/pitaya_top$(REPORT_SUFFIX)/report.json \
+	    $(foreach level,$(PARTITIONS),--partition $(level)=$(SIGNOFF_REPORTS)/$(level)$(REPORT_SUFFIX)/report.json) \
 	    --limit $(IR_LIMIT)
 
 # FLAT TIMING
@@ -151,7 +161,7 @@ CLOCK_SLEW_PS := 60
 # $(call power_sim,RUN,MORE ARGUMENTS)
 power_sim = $(POPPY) sim -f $(POWER)/$(STAGE).f tb/pitaya_tb.sv tests/power_window.sv \
     --top pitaya_tb --top power_window -nospecify -initreg random:1 --threads $(THREADS) \
-    +test=$(1) +period_ns=0.909 $(2)
+    +test=$(1) +period_ns=$(POWER_PERIOD_NS) $(2)
 
 # $(call power_run,RUN)
 define power_run
@@ -175,6 +185,16 @@ idle-power: parasitics
 	    --kit-models $(KIT_MODELS) --output $(POWER)/$(STAGE).f
 	@$(foreach run,$(POWER_RUNS),$(call power_run,$(run));)
 	@$(PYTHON) scripts/idle_power.py judge --folder $(POWER) --limit $(IDLE_LIMIT) --annotated $(ANNOTATED_LIMIT)
+
+# ECO SHARE
+# Instances that the ECO added, removed, resized or moved, against each
+# level's signed-off layout, fill aside.
+ECO_SHARE_LIMIT := 3
+
+.PHONY: eco-share
+eco-share:
+	@$(PYTHON) scripts/eco_share.py --limit $(ECO_SHARE_LIMIT) \
+	    $(foreach level,$(LEVELS),--level $(level)=$($(level)_RESULTS)/6_final.def:$($(level)_RESULTS:/base=/eco)/6_final.def)
 
 # ALL OWN CHECKS
 .PHONY: own-checks

@@ -279,4 +279,5 @@ ci-flow:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-pitaya_engine
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-pitaya_engine
 include tools/layout.mk
+include tools/eco.mk
 include tools/checks.mk

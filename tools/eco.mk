@@ -1,0 +1,61 @@
+# TIMING ECO TO 870 PS
+# Each level's ECO works on its signed-off database (the flow's variant base)
+# and writes the flow's variant eco beside it: eco/timing_round.tcl repairs
+# setup at the raised clock and writes 6_1_fill.odb, from which the flow's own
+# final report and GDS stages make 6_final.*. The partitions go first; their
+# views of the ECO database then carry the top's round. The top's GDS merges
+# the partitions' ECO GDS.
+ECO_PERIOD ?= 870
+ECO_SETUP_MARGIN ?= 15
+ECO_LEVELS := $(PARTITIONS) pitaya_top
+
+# $(call eco_start,LEVEL)
+eco_start = mkdir -p $($(1)_RESULTS:/base=/eco) && \
+    cp $($(1)_RESULTS)/6_final.odb $($(1)_RESULTS:/base=/eco)/eco_start.odb && \
+    cp $($(1)_RESULTS)/6_1_fill.sdc $($(1)_RESULTS:/base=/eco)/eco_start.sdc
+
+# $(call eco_flow,LEVEL,MORE SETTINGS)
+eco_flow = CLK_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1).sdc) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+    $($(1)_FLOW) FLOW_VARIANT=eco $(2)
+
+define ECO_RULE
+.PHONY: eco-$(1)
+eco-$(1): $(3)
+	@test -f $$($(1)_RESULTS)/6_final.odb || (echo "eco-$(1): no signed-off database in $$($(1)_RESULTS)"; exit 1)
+	@$$(call eco_start,$(1))
+	$$(call eco_flow,$(1),$(2) RUN_SCRIPT=$$(abspath eco/timing_round.tcl) RUN_LOG_NAME_STEM=eco_round run)
+	@grep "^eco_round: " $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/eco/eco_round.log
+	$$(call eco_flow,$(1),$(2) do-6_report do-gds)
+	@grep -h "^final_timing" $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/eco/6_report.log
+endef
+
+# The partitions' views of their ECO databases, one session a corner.
+# $(call eco_view,LEVEL,ROLE,CORNER)
+eco_view = cd $(FLOW_BUILD)/$(1)/views_eco && \
+    LIB_FILES="$(call cell_libs,$(3)) $(MACRO_LIBS_$(1))" CLK_PERIOD=$(ECO_PERIOD) \
+    VIEW_ROLE=$(2) RESULTS_DIR=$($(1)_RESULTS:/base=/eco) VIEWS_DIR=. DESIGN_NAME=$(1) \
+    SDC_FILE=$(abspath $(CONSTRAINTS)/$(1).sdc) PARTITION_VIEWS=1 \
+    $(LAYPNR) -exit -no_splash $(abspath flow/scripts/write_routed_views.tcl) > views_$(2).log 2>&1 \
+    || (tail -20 views_$(2).log; exit 1)
+
+define ECO_VIEWS_RULE
+.PHONY: views-$(1)-eco
+views-$(1)-eco: eco-$(1)
+	@mkdir -p $(FLOW_BUILD)/$(1)/views_eco
+	@$$(call eco_view,$(1),slow,SS)
+	@$$(call eco_view,$(1),typical,TT)
+	@$$(call eco_view,$(1),fast,FF)
+	@ls $(FLOW_BUILD)/$(1)/views_eco
+endef
+
+ECO_TOP_VIEWS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views_eco/$(level))
+ECO_TOP_SETTINGS = PARTITION_VIEWS_DIR=views_eco \
+    ADDITIONAL_GDS="$(foreach level,$(PARTITIONS),$($(level)_RESULTS:/base=/eco)/6_final.gds)" \
+    LAYER_PARASITICS_FILE=$(abspath tools/top_parasitics.tcl)
+
+$(foreach level,$(PARTITIONS),$(eval $(call ECO_RULE,$(level),,)))
+$(foreach level,$(PARTITIONS),$(eval $(call ECO_VIEWS_RULE,$(level))))
+$(eval $(call ECO_RULE,pitaya_top,$(ECO_TOP_SETTINGS),$(foreach level,$(PARTITIONS),views-$(level)-eco)))
+
+.PHONY: eco-layout
+eco-layout: eco-pitaya_top
