@@ -94,3 +94,24 @@ signoff: layout
 	@$(MAKE) --no-print-directory -k own-checks STAGE=final || echo own-checks >> $(SIGNOFF_LEVELS_FAILED)
 	@if [ -s $(SIGNOFF_LEVELS_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LEVELS_FAILED))"; exit 1; fi
 	@echo "make signoff: every level signed off and every own check passed"
+
+# TIMING ECO TO 870 PS
+# The ECO rounds on the signed-off databases (make signoff first), a whole
+# sign-off of each level's ECO configuration, and the own checks on the ECO
+# databases at the raised clock. The ECO configurations are generated from
+# the signed-off ones.
+ECO_CHECKS := reset-x-netlist scan-shift slvt-share flat-timing idle-power ir-sum eco-share
+
+.PHONY: eco eco-configs
+eco-configs:
+	python3 scripts/eco_config.py
+
+eco: eco-layout
+	@mkdir -p build/signoff
+	@rm -f $(SIGNOFF_LEVELS_FAILED)
+	@for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$${level}_eco.toml -j $(SIGNOFF_CORES) || echo $${level}_eco >> $(SIGNOFF_LEVELS_FAILED); \
+	done
+	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) STAGE=eco || echo eco-checks >> $(SIGNOFF_LEVELS_FAILED)
+	@if [ -s $(SIGNOFF_LEVELS_FAILED) ]; then echo "make eco: failed: $$(tr '\n' ' ' < $(SIGNOFF_LEVELS_FAILED))"; exit 1; fi
+	@echo "make eco: every level signed off at the raised clock and every own check passed"
