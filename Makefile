@@ -57,7 +57,7 @@ $(addprefix early-,$(LEVELS)): early-%: place-%
 # Sources first, then the engine's flow with its own checks, then the other
 # levels placed and every level's constraints judged on its placed DEF.
 .PHONY: ci ci-sources ci-layout
-ci-sources: model-self-test cases-check reset-x
+ci-sources: model-self-test cases-check eco-configs-check reset-x
 	$(MAKE) --no-print-directory -j 3 front SIGNOFF_CORES=4
 
 cases-check:
@@ -102,9 +102,12 @@ signoff: layout
 # the signed-off ones.
 ECO_CHECKS := reset-x-netlist scan-shift slvt-share flat-timing idle-power ir-sum eco-share
 
-.PHONY: eco eco-configs
+.PHONY: eco eco-configs eco-configs-check
 eco-configs:
 	python3 scripts/eco_config.py
+
+eco-configs-check:
+	python3 scripts/eco_config.py --check
 
 eco: eco-layout
 	@mkdir -p build/signoff
