@@ -822,6 +822,16 @@ at most 3% of any partition's instances and stays equivalent to the frozen RTL.
   utilisation in reserve for that.
 * The SLVT cap and the idle limit hold at the new clock.
 
+The ECO runs on each level's signed-off database and leaves that database as it is. A round
+(``eco/timing_round.tcl``) reads the database with the constraints at 870 ps and its extracted wires, repairs
+setup by cell sizing and threshold swaps with a 15 ps margin, legalises the resized cells while every other
+cell is locked, routes again only the nets whose pins changed or moved, and fills. The flow's own final
+report and GDS stages then make the ECO database. The partitions go first, and the top's round reads their
+ECO databases through new timing views. Each level has an ECO sign-off configuration, generated from its
+signed-off one, with the clock at 870 ps as its own target and a frozen start at the signed-off layout that
+keeps its ports, logic, clock tree, pins and outline. Our own share check holds the instances that a level's
+rounds added, removed, resized or moved to 3% of its signed-off instances.
+
 Line-buffer ordering
 --------------------
 
