@@ -15,7 +15,7 @@ eco_start = mkdir -p $($(1)_RESULTS:/base=/eco) && \
     cp $($(1)_RESULTS)/6_1_fill.sdc $($(1)_RESULTS:/base=/eco)/eco_start.sdc
 
 # $(call eco_flow,LEVEL,MORE SETTINGS)
-eco_flow = CLK_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1).sdc) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+eco_flow = CLK_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1)_eco.sdc) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
     $($(1)_FLOW) FLOW_VARIANT=eco $(2)
 
 define ECO_RULE
@@ -34,7 +34,7 @@ endef
 eco_view = cd $(FLOW_BUILD)/$(1)/views_eco && \
     LIB_FILES="$(call cell_libs,$(3)) $(MACRO_LIBS_$(1))" CLK_PERIOD=$(ECO_PERIOD) \
     VIEW_ROLE=$(2) RESULTS_DIR=$($(1)_RESULTS:/base=/eco) VIEWS_DIR=. DESIGN_NAME=$(1) \
-    SDC_FILE=$(abspath $(CONSTRAINTS)/$(1).sdc) PARTITION_VIEWS=1 \
+    SDC_FILE=$(abspath $(CONSTRAINTS)/$(1)_eco.sdc) PARTITION_VIEWS=1 \
     $(LAYPNR) -exit -no_splash $(abspath flow/scripts/write_routed_views.tcl) > views_$(2).log 2>&1 \
     || (tail -20 views_$(2).log; exit 1)
 
