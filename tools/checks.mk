@@ -18,17 +18,19 @@ ANNOTATED_LIMIT := 95
 # from CLK_PERIOD.
 STAGE ?= placed
 POWER_PERIOD_NS ?= 0.909
+TOP_SDC := pitaya_top.sdc
 ifeq ($(STAGE),final)
 stage_netlist = $($(1)_RESULTS)/6_final.v
 stage_parasitics = $($(1)_RESULTS)/6_final.spef
 WIRES := extracted
 else ifeq ($(STAGE),eco)
-stage_netlist = $($(1)_RESULTS:/base=/eco)/6_final.v
-stage_parasitics = $($(1)_RESULTS:/base=/eco)/6_final.spef
+stage_netlist = $(call eco_results,$(1))/6_final.v
+stage_parasitics = $(call eco_results,$(1))/6_final.spef
 WIRES := extracted
 export CLK_PERIOD := $(ECO_PERIOD)
 POWER_PERIOD_NS := $(shell $(PYTHON) -c 'print($(ECO_PERIOD) / 1000)')
 REPORT_SUFFIX := _eco
+TOP_SDC := pitaya_top_eco.sdc
 else
 stage_netlist = $($(1)_RESULTS)/3_3_place_gp.v
 stage_parasitics = $(CHECKS)/parasitics/$(1).spef
@@ -138,7 +140,7 @@ CORNER_LIBS_fast := $(call cell_libs,FF)
 
 # $(call flat_run,MODE,CORNER)
 flat_run = MODE=$(1) CORNER=$(2) LIB_FILES="$(CORNER_LIBS_$(2)) $(SRAM_LIBS)" NETLISTS="$(NETLISTS)" \
-    PARASITICS="$(PARASITICS)" WIRES=$(WIRES) SDC_FILE=$(abspath $(CONSTRAINTS)/pitaya_top.sdc) \
+    PARASITICS="$(PARASITICS)" WIRES=$(WIRES) SDC_FILE=$(abspath $(CONSTRAINTS)/$(TOP_SDC)) \
     $(STA) -no_splash -threads $(THREADS) -exit $(abspath scripts/flat_timing.tcl) \
     > $(CHECKS)/flat_timing/$(1)_$(2).log 2>&1 || touch $(CHECKS)/flat_timing/failed
 
@@ -171,7 +173,7 @@ echo "$(1): dump $$window"; \
 $(call power_sim,$(1),+vcd=$(POWER)/$(1).vcd $$window) > $(POWER)/$(1)_dump.log 2>&1; \
 RUN=$(1) VCD_FILE=$(POWER)/$(1).vcd POWER_FILE=$(POWER)/$(1)_power.json \
 LIB_FILES="$(call cell_libs,TT) $(SRAM_LIBS)" NETLISTS="$(NETLISTS)" PARASITICS="$(PARASITICS)" \
-WIRES=$(WIRES) CLOCK_SLEW=$(CLOCK_SLEW_PS) SDC_FILE=$(abspath $(CONSTRAINTS)/pitaya_top.sdc) \
+WIRES=$(WIRES) CLOCK_SLEW=$(CLOCK_SLEW_PS) SDC_FILE=$(abspath $(CONSTRAINTS)/$(TOP_SDC)) \
 $(STA) -no_splash -threads $(THREADS) -exit $(abspath scripts/idle_power.tcl) > $(POWER)/$(1)_power.log 2>&1; \
 grep "^idle_power: " $(POWER)/$(1)_power.log; \
 rm -f $(POWER)/$(1).vcd
@@ -194,7 +196,7 @@ ECO_SHARE_LIMIT := 3
 .PHONY: eco-share
 eco-share:
 	@$(PYTHON) scripts/eco_share.py --limit $(ECO_SHARE_LIMIT) \
-	    $(foreach level,$(LEVELS),--level $(level)=$($(level)_RESULTS)/6_final.def:$($(level)_RESULTS:/base=/eco)/6_final.def)
+	    $(foreach level,$(ECO_PARTITIONS) pitaya_top,--level $(level)=$($(level)_RESULTS)/6_final.def:$(call eco_results,$(level))/6_final.def)
 
 # ALL OWN CHECKS
 .PHONY: own-checks

@@ -7,7 +7,9 @@
 # the partitions' ECO GDS.
 ECO_PERIOD ?= 870
 ECO_SETUP_MARGIN ?= 15
-ECO_LEVELS := $(PARTITIONS) pitaya_top
+# The engine keeps more, because under the top's clock offsets flat timing read
+# its ready inputs 2 ps short after a round at 15 ps.
+ECO_SETUP_MARGIN_pitaya_engine ?= 25
 
 # $(call eco_start,LEVEL)
 eco_start = mkdir -p $($(1)_RESULTS:/base=/eco) && \
@@ -15,7 +17,7 @@ eco_start = mkdir -p $($(1)_RESULTS:/base=/eco) && \
     cp $($(1)_RESULTS)/6_1_fill.sdc $($(1)_RESULTS:/base=/eco)/eco_start.sdc
 
 # $(call eco_flow,LEVEL,MORE SETTINGS)
-eco_flow = CLK_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1)_eco.sdc) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+eco_flow = CLK_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1)_eco.sdc) ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN_$(1)),$(ECO_SETUP_MARGIN)) \
     $($(1)_FLOW) FLOW_VARIANT=eco $(2)
 
 define ECO_RULE
@@ -48,14 +50,20 @@ views-$(1)-eco: eco-$(1)
 	@ls $(FLOW_BUILD)/$(1)/views_eco
 endef
 
-ECO_TOP_VIEWS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views_eco/$(level))
-ECO_TOP_SETTINGS = PARTITION_VIEWS_DIR=views_eco \
-    ADDITIONAL_GDS="$(foreach level,$(PARTITIONS),$($(level)_RESULTS:/base=/eco)/6_final.gds)" \
+# The line buffer meets 870 ps as signed off, so only the engine has an ECO
+# database; the top reads the line buffer's signed-off views and GDS.
+ECO_PARTITIONS := pitaya_engine
+eco_views = $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(ECO_PARTITIONS)),views_eco,views_routed)/$(1)
+eco_results = $(if $(filter $(1),$(ECO_PARTITIONS)),$($(1)_RESULTS:/base=/eco),$($(1)_RESULTS))
+ECO_TOP_SETTINGS = ADDITIONAL_LEFS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level)).lef)" \
+    ADDITIONAL_LIBS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level))_slow.lib)" \
+    ADDITIONAL_FAST_LIBS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level))_fast.lib)" \
+    ADDITIONAL_GDS="$(foreach level,$(PARTITIONS),$(call eco_results,$(level))/6_final.gds)" \
     LAYER_PARASITICS_FILE=$(abspath tools/top_parasitics.tcl)
 
-$(foreach level,$(PARTITIONS),$(eval $(call ECO_RULE,$(level),,)))
-$(foreach level,$(PARTITIONS),$(eval $(call ECO_VIEWS_RULE,$(level))))
-$(eval $(call ECO_RULE,pitaya_top,$(ECO_TOP_SETTINGS),$(foreach level,$(PARTITIONS),views-$(level)-eco)))
+$(foreach level,$(ECO_PARTITIONS),$(eval $(call ECO_RULE,$(level),,)))
+$(foreach level,$(ECO_PARTITIONS),$(eval $(call ECO_VIEWS_RULE,$(level))))
+$(eval $(call ECO_RULE,pitaya_top,$(ECO_TOP_SETTINGS),$(foreach level,$(ECO_PARTITIONS),views-$(level)-eco)))
 
 .PHONY: eco-layout
 eco-layout: eco-pitaya_top
