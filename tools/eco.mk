@@ -7,8 +7,10 @@
 # the partitions' ECO GDS.
 ECO_PERIOD ?= 870
 ECO_SETUP_MARGIN ?= 15
-# The engine keeps more, because under the top's clock offsets flat timing read
-# its ready inputs 2 ps short after a round at 15 ps.
+# The engine keeps 25 ps. That was meant for its ready inputs, which flat
+# timing read 1 ps short after a first round at 15 ps, but the round does not
+# reach them: flat timing reads them short by about 9 ps after rounds at 15 and
+# at 25 ps alike.
 ECO_SETUP_MARGIN_pitaya_engine ?= 25
 
 # $(call eco_start,LEVEL)
