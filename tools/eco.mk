@@ -56,7 +56,7 @@ endef
 # database; the top reads the line buffer's signed-off views and GDS.
 ECO_PARTITIONS := pitaya_engine
 eco_views = $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(ECO_PARTITIONS)),views_eco,views_routed)/$(1)
-eco_results = $(if $(filter $(1),$(ECO_PARTITIONS)),$($(1)_RESULTS:/base=/eco),$($(1)_RESULTS))
+eco_results = $(if $(filter $(1),$(ECO_PARTITIONS) pitaya_top),$($(1)_RESULTS:/base=/eco),$($(1)_RESULTS))
 ECO_TOP_SETTINGS = ADDITIONAL_LEFS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level)).lef)" \
     ADDITIONAL_LIBS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level))_slow.lib)" \
     ADDITIONAL_FAST_LIBS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level))_fast.lib)" \
