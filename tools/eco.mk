@@ -7,10 +7,9 @@
 # the partitions' ECO GDS.
 ECO_PERIOD ?= 870
 ECO_SETUP_MARGIN ?= 15
-# The engine keeps 25 ps. That was meant for its ready inputs, which flat
-# timing read 1 ps short after a first round at 15 ps, but the round does not
-# reach them: flat timing reads them short by about 9 ps after rounds at 15 and
-# at 25 ps alike.
+# The engine keeps 25 ps, meant for its ready inputs, which flat timing read
+# short at 870 ps after a round at 15 ps. With every ECO database, flat timing
+# still reads chr2_ready into engine 2 2.3 ps short.
 ECO_SETUP_MARGIN_pitaya_engine ?= 25
 
 # $(call eco_start,LEVEL)
