@@ -1,5 +1,5 @@
-Margins at 870 ps before the ECO
-================================
+ECO to 870 ps
+=============
 
 The ECO to 1.15 GHz starts from the signed-off databases of the release run (commit ``2866c94``, run record
 "Second full pass"). Before any round we timed those databases at 870 ps, to see what the rounds have to
@@ -59,4 +59,125 @@ electrical passes at every level. The idle-power ratio does not depend on the pe
 dynamic power and with it the IR drop rise by about 4.5%, and the ECO's swaps will move the SLVT share; none
 of these was measured at 870 ps.
 
-Not run: any ECO round, and the other checks at 870 ps.
+The rounds
+----------
+
+``make eco-pitaya_top`` (``tools/eco.mk``) on the release databases, 2026-12-21 between 01:00 and 01:52 UTC,
+8 threads. Each round reads its level's signed-off database at 870 ps with the ECO's constraints, repairs
+setup by sizing and threshold swaps, and routes again only what changed (``eco/timing_round.tcl``). Slacks
+are the round's own, on its extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - margin
+     - setup before / after
+     - hold at FF after
+     - cells resized
+     - router
+   * - pitaya_engine
+     - 25 ps
+     - -6.3 / +11.6
+     - +7.4
+     - 189 (0.53%)
+     - clean
+   * - pitaya_linebuf
+     - 15 ps
+     - +27.2 / +27.2
+     - +13.3
+     - none
+     - not run
+   * - pitaya_top, on the engine's ECO views
+     - 15 ps
+     - -2.9 / +5.1
+     - +12.4
+     - 11 (0.05%)
+     - clean
+
+The line buffer meets 870 ps as signed off, so it has no ECO database: sign-off refused its unchanged ECO
+layout as a frozen start equal to the final layout, and its ECO configuration now signs off the signed-off
+layout at 870 ps.
+
+What the first tries taught:
+
+- The engine's first sign-off at 870 ps failed ``sdc``: the constraints scale the setup uncertainty with
+  the period, which put it at 26.1 ps against the specification's 27.3. The ECO's constraints
+  (``constraints/LEVEL_eco.sdc``) keep it at the signed-off figure. The same run failed ``power``, whose
+  bench ran clk at 909 ps; the ECO configurations pass the workload run its period.
+- The engine's margin went from 15 to 25 ps for its ready inputs, which flat timing had read short. The
+  flat runs that showed -8.6 and -8.8 ps after the two rounds had read the top's signed-off netlist, a
+  fault of the own checks at ``STAGE=eco`` that was then fixed, so the higher margin was chosen on a wrong
+  reading. It costs 69 more resized cells and no check fails on it.
+
+Sign-off at 870 ps
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup SS / hold FF
+     - failed
+   * - pitaya_engine_eco
+     - PASS, 28 checks, frozen included (189 resized, 24 of them moved, 415 nets routed again)
+     - +11.8 / +10.3
+     -
+   * - pitaya_linebuf_eco
+     - PASS, 27 checks
+     - +33.2 / +13.5
+     -
+   * - pitaya_top_eco
+     - FAIL
+     - setup passes / -2.0
+     - sdc (port delays), slack (hold), lvs (fill cells)
+
+The top's ECO run (02:15 UTC) passed frozen (11 resized), equiv, rtl, electrical, clocks, crossings, power
+and ir, and failed three checks::
+
+    fail hold/func/FF: -0.001986 ns (at least 0), ref0_ready to u_engine0/ref_ready
+    fail gds/cells: 45728 cells differ between the GDS and the database: FILLER_1001_3194
+        (DECAPx6_ASAP7_75t_SL) is not at its place in the GDS, ...
+    fail input_delay/func: chr0_ready, chr1_ready, chr2_ready and 5 more: [0, 0.392] ns against the mean
+        clock arrival at SS (min at most 0, max at least 0.409)
+
+Its setup passes at 870 ps on the partitions' views.
+
+Own checks at 870 ps (``STAGE=eco``, 02:12 to 02:45 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - instances changed against the signed-off layout
+     - PASS, engine 0.53%, top 0.05% (limit 3%)
+   * - SLVT share
+     - PASS, 13.7% (13.5% signed off)
+   * - four-state reset, scan shift
+     - PASS
+   * - flat timing, func
+     - FAIL, setup -2.3 ps at SS on ``chr2_ready`` into ``u_engine2/u_pred.chr_data[37]`` (-3.8 in all); hold
+       +12.8 at FF; shift and capture pass
+   * - idle standard-cell power, bench at 870 ps
+     - IDLE_ECO
+   * - IR drop added
+     - not run, the top's ECO run has no passing report
+
+Open
+----
+
+- The top's ECO configuration fails. Its port-delay limits are the specification's absolute figures at
+  909 ps (409 ps on ref and chr, 455 on cmd, 364 on rec), while the constraints follow the plan, which keeps
+  each port's share of the period, so at 870 ps they give 392, 435 and 348 ps. Either the specification
+  means the budgets to scale, and its locked figures misstate that for the ECO, or the block must take the
+  whole 39 ps out of its own share on every port path. The item is open until that is settled.
+- Hold at FF on ``ref0_ready`` into engine 0 fell from +0.6 to -2.0 ps, because the rounds sped up cells on
+  that port path. The round repairs setup only; a hold pass on the ECO databases is next.
+- Flat timing at 870 ps misses by 2.3 ps on the engines' ``chr_ready`` inputs: the input delay counts from
+  the top's mean register arrival, about 500 ps into the tree at SS, and the 5% derate on that unshared
+  path costs some 50 ps, against about 20 ps in the engine alone.
+
+Not run: a second round, DRC on the top's ECO GDS (the run was stopped once the verdict was clear), and the
+ECO at the top's own hand-off views.

@@ -47,3 +47,8 @@ top_trial_free_queue_gate,2026-12-20 23:00,pitaya_top,sign-off groups,14.1,0,0.6
 release_engine_signoff,2026-12-20 23:15,pitaya_engine,sign-off,19.6,0,9.9,,0,4742.8,SIGNOFF PASS (27 checks) in a clean clone of 1df401c; final netlist identical to the first pass
 release_linebuf_signoff,2026-12-20 23:34,pitaya_linebuf,sign-off,61.0,0,13.5,,0,651.2,SIGNOFF PASS (27 checks) with its own bench; mutants 27 of 30 and 19 of 20; repeated at 00:34 on 2866c94 to record
 release_top_signoff,2026-12-20 23:53,pitaya_top,sign-off,14.1,0,0.6,,0,2192.9,SIGNOFF PASS (29 checks) in a clean clone of 2866c94; levels pass; IR 0.72%; idle power 9.2% by the own check
+eco_engine_round,2026-12-21 01:51,pitaya_engine,ECO round 870 ps,11.6,0,7.4,,,,189 cells resized (0.53%); margin 25 ps; router clean
+eco_top_round,2026-12-21 01:52,pitaya_top,ECO round 870 ps,5.1,0,12.4,,,,11 cells resized (0.05%) on the engine's ECO views; router clean
+eco_engine_signoff,2026-12-21 02:08,pitaya_engine,sign-off 870 ps,11.8,0,10.3,,0,4744,SIGNOFF PASS pitaya_engine_eco (28 checks; frozen included)
+eco_linebuf_signoff,2026-12-21 02:15,pitaya_linebuf,sign-off 870 ps,33.2,0,13.5,,0,651.2,SIGNOFF PASS pitaya_linebuf_eco (27 checks) on the signed-off layout
+eco_top_signoff,2026-12-21 02:15,pitaya_top,sign-off 870 ps,,,-2.0,,,,FAIL on sdc (absolute port delays of the specification) slack (hold on ref0_ready) and lvs (fill cells of the ECO GDS)

@@ -21,6 +21,28 @@ pitaya_engine,setup_slack_ns,0.019591
 pitaya_engine,synth_cells,29063
 pitaya_engine,timed_endpoints,35199
 pitaya_engine,wire_length_um,235630
+pitaya_engine_eco,bench_chroma_per_cycle_predicting,5.988
+pitaya_engine_eco,bench_chroma_per_cycle_unit,3.952
+pitaya_engine_eco,bench_cycles,21295
+pitaya_engine_eco,bench_idle_end_ns,5857.14
+pitaya_engine_eco,bench_idle_start_ns,4039.6
+pitaya_engine_eco,bench_ref_block_cycles,17
+pitaya_engine_eco,bench_ref_block_cycles_max,17
+pitaya_engine_eco,bench_ref_blocks_timed,64
+pitaya_engine_eco,bench_workload_end_ns,19339.9
+pitaya_engine_eco,bench_workload_start_ns,25.907
+pitaya_engine_eco,cell_area_um2,4744.73
+pitaya_engine_eco,core_area_um2,13734.4
+pitaya_engine_eco,die_area_um2,14272.1
+pitaya_engine_eco,excepted_endpoints,0
+pitaya_engine_eco,exceptions,2
+pitaya_engine_eco,hold_slack_ns,0.010325
+pitaya_engine_eco,period_ns,0.87
+pitaya_engine_eco,power_mw,37.1599
+pitaya_engine_eco,setup_slack_ns,0.011818
+pitaya_engine_eco,synth_cells,29063
+pitaya_engine_eco,timed_endpoints,35199
+pitaya_engine_eco,wire_length_um,235668
 pitaya_linebuf,bench_cycles,31296
 pitaya_linebuf,bench_read_latency_cycles,2
 pitaya_linebuf,cell_area_um2,651.23
@@ -35,6 +57,20 @@ pitaya_linebuf,setup_slack_ns,0.061046
 pitaya_linebuf,synth_cells,2827
 pitaya_linebuf,timed_endpoints,6315
 pitaya_linebuf,wire_length_um,185617
+pitaya_linebuf_eco,bench_cycles,31296
+pitaya_linebuf_eco,bench_read_latency_cycles,2
+pitaya_linebuf_eco,cell_area_um2,651.23
+pitaya_linebuf_eco,core_area_um2,25437.1
+pitaya_linebuf_eco,die_area_um2,26248.4
+pitaya_linebuf_eco,excepted_endpoints,0
+pitaya_linebuf_eco,exceptions,2
+pitaya_linebuf_eco,hold_slack_ns,0.013532
+pitaya_linebuf_eco,period_ns,0.87
+pitaya_linebuf_eco,power_mw,63.2232
+pitaya_linebuf_eco,setup_slack_ns,0.032046
+pitaya_linebuf_eco,synth_cells,2827
+pitaya_linebuf_eco,timed_endpoints,6315
+pitaya_linebuf_eco,wire_length_um,185617
 pitaya_top,bench_chroma_per_cycle_predicting,5.988
 pitaya_top,bench_chroma_per_cycle_unit,3.952
 pitaya_top,bench_cycles,21295
