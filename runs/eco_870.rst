@@ -144,7 +144,9 @@ and ir, and failed three checks::
 
 Its setup passes at 870 ps on the partitions' views.
 
-Own checks at 870 ps (``STAGE=eco``, 02:12 to 02:45 UTC):
+Own checks at 870 ps (``STAGE=eco``, 02:12 to 02:55 UTC). Flat timing and idle power were run again each
+in a folder of their own, after two runs had written into one folder at the same time; the figures below
+are from the clean runs:
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +161,9 @@ Own checks at 870 ps (``STAGE=eco``, 02:12 to 02:45 UTC):
      - PASS
    * - flat timing, func
      - FAIL, setup -2.3 ps at SS on ``chr2_ready`` into ``u_engine2/u_pred.chr_data[37]`` (-3.8 in all); hold
-       +12.8 at FF; shift and capture pass
+       +12.8 at FF; shift and capture pass (hold +7.2 at FF)
    * - idle standard-cell power, bench at 870 ps
-     - IDLE_ECO
+     - PASS, 9.2% of full load (3.103 of 33.893 mW, TT)
    * - IR drop added
      - not run, the top's ECO run has no passing report
 
