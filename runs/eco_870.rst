@@ -131,18 +131,22 @@ Sign-off at 870 ps
    * - pitaya_top_eco
      - FAIL
      - setup passes / -2.0
-     - sdc (port delays), slack (hold), lvs (fill cells)
+     - sdc (port delays), slack (hold), lvs and drc (fill cells of the GDS)
 
-The top's ECO run (02:15 UTC) passed frozen (11 resized), equiv, rtl, electrical, clocks, crossings, power
-and ir, and failed three checks::
+The top's ECO run (02:15 to 03:02 UTC) passed frozen (11 resized), equiv, rtl, electrical, clocks,
+crossings, power, ir and levels, and failed four checks::
 
     fail hold/func/FF: -0.001986 ns (at least 0), ref0_ready to u_engine0/ref_ready
     fail gds/cells: 45728 cells differ between the GDS and the database: FILLER_1001_3194
         (DECAPx6_ASAP7_75t_SL) is not at its place in the GDS, ...
     fail input_delay/func: chr0_ready, chr1_ready, chr2_ready and 5 more: [0, 0.392] ns against the mean
         clock arrival at SS (min at most 0, max at least 0.409)
+    fail rule/ACTIVE.S.2A: 7877 of 'Min. horizontal spacing between ACTIVE layers ...' at (186.76, 352.27)
+        in pitaya_top, ...
 
-Its setup passes at 870 ps on the partitions' views.
+DRC repeats the fill-cell finding of LVS, and its spacing and latch-up markers lie in the top's own logic
+north of the line buffer, where the round resized cells. The fill cells of the ECO's GDS are not where its
+database has them; why is not yet known. Its setup passes at 870 ps on the partitions' views.
 
 Own checks at 870 ps (``STAGE=eco``, 02:12 to 02:55 UTC). Flat timing and idle power were run again each
 in a folder of their own, after two runs had written into one folder at the same time; the figures below
@@ -181,5 +185,5 @@ Open
   the top's mean register arrival, about 500 ps into the tree at SS, and the 5% derate on that unshared
   path costs some 50 ps, against about 20 ps in the engine alone.
 
-Not run: a second round, DRC on the top's ECO GDS (the run was stopped once the verdict was clear), and the
-ECO at the top's own hand-off views.
+Not run: a second round, a hold pass, and the IR sum at 870 ps, which needs a passing report of the
+top.

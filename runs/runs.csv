@@ -51,4 +51,4 @@ eco_engine_round,2026-12-21 01:51,pitaya_engine,ECO round 870 ps,11.6,0,7.4,,,,1
 eco_top_round,2026-12-21 01:52,pitaya_top,ECO round 870 ps,5.1,0,12.4,,,,11 cells resized (0.05%) on the engine's ECO views; router clean
 eco_engine_signoff,2026-12-21 02:08,pitaya_engine,sign-off 870 ps,11.8,0,10.3,,0,4744,SIGNOFF PASS pitaya_engine_eco (28 checks; frozen included)
 eco_linebuf_signoff,2026-12-21 02:15,pitaya_linebuf,sign-off 870 ps,33.2,0,13.5,,0,651.2,SIGNOFF PASS pitaya_linebuf_eco (27 checks) on the signed-off layout
-eco_top_signoff,2026-12-21 02:15,pitaya_top,sign-off 870 ps,,,-2.0,,,,FAIL on sdc (absolute port delays of the specification) slack (hold on ref0_ready) and lvs (fill cells of the ECO GDS)
+eco_top_signoff,2026-12-21 02:15,pitaya_top,sign-off 870 ps,,,-2.0,,7879,,FAIL on sdc (absolute port delays of the specification) slack (hold on ref0_ready) lvs and drc (fill cells of the ECO GDS)
