@@ -65,3 +65,7 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_ref_block_cycles"
 max = 17
+
+[[goal]]
+figure = "die_area_um2"
+max = 105000
