@@ -18,13 +18,19 @@ proc require_env {name} {
 }
 
 # TARGETS
-# Utilisation counts cells, taps and macros over the core, as sign-off does.
-# At global placement the tree and repair buffers are still missing, which
-# the floorplan sized at 8% of the cell area, so the band is wider below.
+# Utilisation counts cells, taps and macros over the core, fill aside, and
+# is held within 1 point of the specification's target on the routed
+# database (STAGE routed). At global placement the tree and repair buffers
+# are still missing, so the figure there is printed but not judged.
 set level [require_env LEVEL]
+set stage [require_env STAGE]
+if {$stage ni {placed routed}} {
+    puts "FAIL setup: STAGE is $stage, not placed or routed"
+    exit 1
+}
 set targets {
-    pitaya_engine  {utilisation 54.0 below 4.0 above 1.5 top_layer M6 halo 2.0 chains {0 1}}
-    pitaya_linebuf {utilisation 46.0 below 4.0 above 1.5 top_layer M6 halo 2.0 chains {0 1}}
+    pitaya_engine  {utilisation 54.0 band 1.0 top_layer M6 halo 2.0 chains {0 1}}
+    pitaya_linebuf {utilisation 46.0 band 1.0 top_layer M6 halo 2.0 chains {0 1}}
     pitaya_top     {top_layer M7 halo 1.0 chains {10 11} channel 12.0 aspect 1.4}
 }
 if {![dict exists $targets $level]} {
@@ -146,10 +152,16 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilisation [expr {100.0 * $cell_area / $core_area}]
 if {[dict exists $target utilisation]} {
     set goal [dict get $target utilisation]
-    set low [expr {$goal - [dict get $target below]}]
-    set high [expr {$goal + [dict get $target above]}]
-    result utilisation [expr {$utilisation >= $low && $utilisation <= $high}] \
-        [format "%.1f%% of the core, target %.1f%% (%.1f to %.1f at global placement)" $utilisation $goal $low $high]
+    set low [expr {$goal - [dict get $target band]}]
+    set high [expr {$goal + [dict get $target band]}]
+    if {$stage eq "routed"} {
+        result utilisation [expr {$utilisation >= $low && $utilisation <= $high}] \
+            [format "%.2f%% of the core (%.1f of %.1f um2), target %.1f%% (%.1f to %.1f on the routed database)" \
+                $utilisation $cell_area $core_area $goal $low $high]
+    } else {
+        puts [format "INFO utilisation: %.2f%% of the core at global placement, not judged: the target %.1f%% (%.1f to %.1f) holds on the routed database" \
+            $utilisation $goal $low $high]
+    }
 } else {
     result utilisation 1 [format "%.1f%% of the core, no target" $utilisation]
 }
@@ -291,7 +303,8 @@ proc clock_source {flop} {
 }
 
 # The port or cell that drives the net, back through port and repair
-# buffers and inverter pairs.
+# buffers and inverter pairs. Repair on the routed line buffer put a clock
+# inverter (CKINVDC) into a chain, so those count as inverters too.
 proc source_of {net} {
     while {$net ne "NULL"} {
         foreach port [$net getBTerms] {
@@ -305,7 +318,7 @@ proc source_of {net} {
         }
         set inst [$driver getInst]
         set input [$inst findITerm A]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || $input eq "NULL"} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || $input eq "NULL"} {
             return [$inst getName]
         }
         set net [$input getNet]
