@@ -200,4 +200,4 @@ eco-share:
 
 # ALL OWN CHECKS
 .PHONY: own-checks
-own-checks: reset-x reset-x-netlist scan-shift slvt-share flat-timing idle-power ir-sum
+own-checks: floorplan-routed reset-x reset-x-netlist scan-shift slvt-share flat-timing idle-power ir-sum

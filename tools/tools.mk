@@ -217,15 +217,27 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call SDC_RULE,$(level))))
 
 # FLOORPLAN CHECK
+# At global placement (CI) and on the routed database, where utilisation is
+# judged (check-floorplan-LEVEL-routed, one of the own checks).
+# $(call floorplan_check,LEVEL,STAGE,DEF,LOG)
+floorplan_check = LEVEL=$(1) STAGE=$(2) DEF_FILE=$(3) CONFIG_FILE=$(abspath flow/$(1)/config.mk) \
+	LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS_$(1))" \
+	$(OPENROAD) -exit -no_splash $(abspath scripts/check_floorplan.tcl) > $(4) 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|INFO|chain)|checks failed" $(4); exit $$status
+
 define FLOORPLAN_CHECK_RULE
-.PHONY: check-floorplan-$(1)
+.PHONY: check-floorplan-$(1) check-floorplan-$(1)-routed
 check-floorplan-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
-	@LEVEL=$(1) DEF_FILE=$$($(1)_RESULTS)/3_3_place_gp.def CONFIG_FILE=$$(abspath flow/$(1)/config.mk) \
-	LEF_FILES="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" \
-	$$(OPENROAD) -exit -no_splash $$(abspath scripts/check_floorplan.tcl) > $(FLOW_BUILD)/$(1)/check_floorplan.log 2>&1; \
-	status=$$$$?; grep -E "^(PASS|FAIL|chain)|checks failed" $(FLOW_BUILD)/$(1)/check_floorplan.log; exit $$$$status
+	@$$(call floorplan_check,$(1),placed,$$($(1)_RESULTS)/3_3_place_gp.def,$(FLOW_BUILD)/$(1)/check_floorplan.log)
+
+check-floorplan-$(1)-routed:
+	@test -f $$($(1)_RESULTS)/6_final.def || (echo "check-floorplan-$(1)-routed: no routed database"; exit 1)
+	@$$(call floorplan_check,$(1),routed,$$($(1)_RESULTS)/6_final.def,$(FLOW_BUILD)/$(1)/check_floorplan_routed.log)
 endef
 $(foreach level,$(LEVELS),$(eval $(call FLOORPLAN_CHECK_RULE,$(level))))
+
+.PHONY: floorplan-routed
+floorplan-routed: $(foreach level,$(LEVELS),check-floorplan-$(level)-routed)
 
 # EQUIVALENCE
 # The placed netlist, chains stitched, against the RTL: scan_en is held at 0
