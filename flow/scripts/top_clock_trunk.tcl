@@ -68,13 +68,15 @@ foreach iterm [[$clock_port getNet] getITerms] {
 }
 
 # TRUNK
-# A port buffer at the pin and repeaters about every 60 um down the channel.
-# With the port buffer and the root alone, the 190 um of wire at 12 to 19
-# ohm/um made the trunk no quicker.
+# A port buffer at the pin and repeaters about every 100 um down the channel.
+# The trunk routes on M7, where a BUFx16f stage took 30 ps for 48 um, almost
+# all of it in the buffer, so stages twice as long save about 40 ps of
+# insertion. With the port buffer and the root alone, the 190 um of wire was
+# no quicker.
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set trunk [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [[$clock_port getNet] getName]] \
     -location [list $port_x $port_y] -buffer_name clock_port_buffer -net_name clock_trunk]
-set steps [expr {max(1, int(ceil(($port_y - $root_y) / 60.0)))}]
+set steps [expr {max(1, int(ceil(($port_y - $root_y) / 100.0)))}]
 for {set step 1} {$step <= $steps} {incr step} {
     set y [expr {$port_y - ($port_y - $root_y) * $step / $steps}]
     set name [expr {$step == $steps ? "clock_root" : "clock_trunk_repeater"}]
@@ -90,10 +92,18 @@ set root_net [get_nets -of_objects [get_pins [get_name $trunk]/Y]]
 # channel, which has no tracks to spare at its mouth.
 set branch_x [expr {[ord::dbu_to_microns $engine_east] - 6.0}]
 set ::clock_branches {}
+# A branch of more than 90 um, to the far engines, gets a repeater halfway,
+# which took about 15 ps off its single 150 um wire.
 foreach gate $::clock_gates {
     set branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
         -location [list $branch_x $root_y] -buffer_name clock_branch -net_name clock_branch]
     lappend ::clock_branches [get_name $branch]
+    lassign [lmap value [[[$block findInst $gate] findITerm CLK] getAvgXY] {ord::dbu_to_microns $value}] found gate_x gate_y
+    if {abs($gate_y - $root_y) + abs($gate_x - $branch_x) > 90.0} {
+        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
+            -location [list [expr {($gate_x + $branch_x) / 2}] [expr {($gate_y + $root_y) / 2}]] \
+            -buffer_name clock_branch_repeater -net_name clock_branch
+    }
 }
 set registers {}
 foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {

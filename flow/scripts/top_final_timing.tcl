@@ -21,3 +21,6 @@ source [file join [file dirname [info script]] top_clock_branches.tcl]
 report_branches "on the extracted wires"
 report_clock_latency -include_internal_latency
 report_clock_skew
+
+# TREE BY STAGE
+source [file join [file dirname [info script]] top_clock_report.tcl]
