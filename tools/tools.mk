@@ -293,3 +293,4 @@ ci-flow:
 include tools/layout.mk
 include tools/eco.mk
 include tools/checks.mk
+include tools/handoff.mk
