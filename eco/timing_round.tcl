@@ -1,9 +1,9 @@
 # TIMING ECO ROUND
 # One round on a signed-off routed database at the raised clock. Setup is
-# repaired by cell sizing and threshold swaps alone, so the netlist keeps its
-# logic, its clock tree and its ports. Cells that keep their master are locked
-# while the changed ones are legalised, and only nets whose pins changed or
-# moved are routed again.
+# repaired by cell sizing and threshold swaps, hold by buffers, so the
+# netlist keeps its logic, its clock tree and its ports. Cells that keep
+# their master are locked while the changed ones are legalised, and only nets
+# whose pins changed or moved are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 
@@ -47,6 +47,13 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,vt_swap" -skip_pin_swap
+report_round "after setup repair"
+
+# Faster cells can break hold at the fast corner on paths that had little
+# to spare: the first top round left ref0_ready into u_engine0 at -2.0 ps.
+# Hold is repaired with buffers, the setup margin kept.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+report_round "after hold repair"
 
 # Resized cells are legalised around the others, which stay where they were.
 set locked {}

@@ -10,15 +10,22 @@ export SDC_FILE = $(DESIGN_DIR)/../../constraints/pitaya_top.sdc
 # databases, one view for each corner.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+# A partition's views and GDS are picked by folder and variant, never by
+# giving the lists on the command line: that would replace the platform's
+# own additions to ADDITIONAL_LEFS (the other thresholds' cells), and the
+# GDS merge would then place those cells without their LEF.
 PARTITION_VIEWS_DIR ?= views_routed
-export ADDITIONAL_LEFS = $(WORK_HOME)/../pitaya_engine/$(PARTITION_VIEWS_DIR)/pitaya_engine.lef \
-                         $(WORK_HOME)/../pitaya_linebuf/$(PARTITION_VIEWS_DIR)/pitaya_linebuf.lef
-export ADDITIONAL_LIBS = $(WORK_HOME)/../pitaya_engine/$(PARTITION_VIEWS_DIR)/pitaya_engine_slow.lib \
-                         $(WORK_HOME)/../pitaya_linebuf/$(PARTITION_VIEWS_DIR)/pitaya_linebuf_slow.lib
-export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/../pitaya_engine/$(PARTITION_VIEWS_DIR)/pitaya_engine_fast.lib \
-                              $(WORK_HOME)/../pitaya_linebuf/$(PARTITION_VIEWS_DIR)/pitaya_linebuf_fast.lib
-export ADDITIONAL_GDS = $(WORK_HOME)/../pitaya_engine/results/asap7/pitaya_engine/base/6_final.gds \
-                        $(WORK_HOME)/../pitaya_linebuf/results/asap7/pitaya_linebuf/base/6_final.gds
+ENGINE_VIEWS_DIR ?= $(PARTITION_VIEWS_DIR)
+LINEBUF_VIEWS_DIR ?= $(PARTITION_VIEWS_DIR)
+ENGINE_VARIANT ?= base
+LINEBUF_VARIANT ?= base
+ENGINE_VIEWS = $(WORK_HOME)/../pitaya_engine/$(ENGINE_VIEWS_DIR)/pitaya_engine
+LINEBUF_VIEWS = $(WORK_HOME)/../pitaya_linebuf/$(LINEBUF_VIEWS_DIR)/pitaya_linebuf
+export ADDITIONAL_LEFS = $(ENGINE_VIEWS).lef $(LINEBUF_VIEWS).lef
+export ADDITIONAL_LIBS = $(ENGINE_VIEWS)_slow.lib $(LINEBUF_VIEWS)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(ENGINE_VIEWS)_fast.lib $(LINEBUF_VIEWS)_fast.lib
+export ADDITIONAL_GDS = $(WORK_HOME)/../pitaya_engine/results/asap7/pitaya_engine/$(ENGINE_VARIANT)/6_final.gds \
+                        $(WORK_HOME)/../pitaya_linebuf/results/asap7/pitaya_linebuf/$(LINEBUF_VARIANT)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Setup is repaired at the slow corner and hold at both, each corner with
@@ -30,8 +37,8 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../scripts/top_rc.tcl
 
 # FLOORPLAN
 export FASTROUTE_TCL = $(DESIGN_DIR)/../scripts/top_global_route_layers.tcl
-export DIE_AREA = 0 0 276.048 386.91
-export CORE_AREA = 0.54 0.54 275.508 386.37
+export DIE_AREA = 0 0 273.564 382.59
+export CORE_AREA = 0.54 0.54 273.024 382.05
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
