@@ -11,6 +11,8 @@ ECO_SETUP_MARGIN ?= 15
 # short at 870 ps after a round at 15 ps. With every ECO database, flat timing
 # still reads chr2_ready into engine 2 2.3 ps short.
 ECO_SETUP_MARGIN_pitaya_engine ?= 25
+# Hold at the fast corner, repaired by buffers after the setup repair.
+ECO_HOLD_MARGIN ?= 5
 
 # $(call eco_start,LEVEL)
 eco_start = mkdir -p $($(1)_RESULTS:/base=/eco) && \
@@ -18,7 +20,7 @@ eco_start = mkdir -p $($(1)_RESULTS:/base=/eco) && \
     cp $($(1)_RESULTS)/6_1_fill.sdc $($(1)_RESULTS:/base=/eco)/eco_start.sdc
 
 # $(call eco_flow,LEVEL,MORE SETTINGS)
-eco_flow = CLK_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1)_eco.sdc) ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN_$(1)),$(ECO_SETUP_MARGIN)) \
+eco_flow = CLK_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1)_eco.sdc) ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN_$(1)),$(ECO_SETUP_MARGIN)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     $($(1)_FLOW) FLOW_VARIANT=eco $(2)
 
 define ECO_RULE
@@ -56,10 +58,12 @@ endef
 ECO_PARTITIONS := pitaya_engine
 eco_views = $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(ECO_PARTITIONS)),views_eco,views_routed)/$(1)
 eco_results = $(if $(filter $(1),$(ECO_PARTITIONS) pitaya_top),$($(1)_RESULTS:/base=/eco),$($(1)_RESULTS))
-ECO_TOP_SETTINGS = ADDITIONAL_LEFS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level)).lef)" \
-    ADDITIONAL_LIBS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level))_slow.lib)" \
-    ADDITIONAL_FAST_LIBS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level))_fast.lib)" \
-    ADDITIONAL_GDS="$(foreach level,$(PARTITIONS),$(call eco_results,$(level))/6_final.gds)" \
+# The top's configuration picks each partition's views and GDS by folder and
+# variant. Given as lists on the command line, ADDITIONAL_LEFS lost the
+# platform's LEFs of the other thresholds, and the GDS merge of the first ECO
+# top placed those cells without them (45,728 cells away from their places).
+eco_prefix = $(if $(filter pitaya_engine,$(1)),ENGINE,LINEBUF)
+ECO_TOP_SETTINGS = $(foreach level,$(ECO_PARTITIONS),$(call eco_prefix,$(level))_VIEWS_DIR=views_eco $(call eco_prefix,$(level))_VARIANT=eco) \
     LAYER_PARASITICS_FILE=$(abspath tools/top_parasitics.tcl)
 
 $(foreach level,$(ECO_PARTITIONS),$(eval $(call ECO_RULE,$(level),,)))
