@@ -18,13 +18,23 @@ set halo 1.0
 set channel 12.0
 
 # ENGINES
+# place_macro puts the engines' M4 pins on the 0.048 um tracks, so each
+# engine moves to the track nearest its place. The engines are therefore
+# spaced by a whole number of tracks, rounded down, which keeps every channel
+# at 12 um or less: 85.86 um engines spaced by 97.86 um came out with
+# channels of 11.964 and 12.012 um.
+set track 0.048
 set engine_x [expr {$core_left + $strip + $halo}]
 set y [expr {$core_bottom + $halo}]
 foreach index {0 1 2 3} {
     set engine [partition u_engine$index]
     place_macro -macro_name [$engine getName] -location [list $engine_x $y] -orientation R0
-    set engine_height [ord::dbu_to_microns [[$engine getMaster] getHeight]]
-    set y [expr {$y + $engine_height + $channel}]
+    if {$index == 0} {
+        set engine_height [ord::dbu_to_microns [[$engine getMaster] getHeight]]
+        set y [ord::dbu_to_microns [lindex [$engine getLocation] 1]]
+        set pitch [expr {floor(($engine_height + $channel) / $track) * $track}]
+    }
+    set y [expr {$y + $pitch}]
 }
 
 # LINE BUFFER
