@@ -219,20 +219,22 @@ $(foreach level,$(LEVELS),$(eval $(call SDC_RULE,$(level))))
 # FLOORPLAN CHECK
 # At global placement (CI) and on the routed database, where utilisation is
 # judged (check-floorplan-LEVEL-routed, one of the own checks).
-# $(call floorplan_check,LEVEL,STAGE,DEF,LOG)
+# The routed top is read with the routed partitions' abstracts.
+# $(call floorplan_check,LEVEL,STAGE,DEF,LOG,MACRO LEFS)
 floorplan_check = LEVEL=$(1) STAGE=$(2) DEF_FILE=$(3) CONFIG_FILE=$(abspath flow/$(1)/config.mk) \
-	LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS_$(1))" \
+	LEF_FILES="$(CELL_LEFS) $(5)" \
 	$(OPENROAD) -exit -no_splash $(abspath scripts/check_floorplan.tcl) > $(4) 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|INFO|chain)|checks failed" $(4); exit $$status
 
 define FLOORPLAN_CHECK_RULE
 .PHONY: check-floorplan-$(1) check-floorplan-$(1)-routed
 check-floorplan-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
-	@$$(call floorplan_check,$(1),placed,$$($(1)_RESULTS)/3_3_place_gp.def,$(FLOW_BUILD)/$(1)/check_floorplan.log)
+	@$$(call floorplan_check,$(1),placed,$$($(1)_RESULTS)/3_3_place_gp.def,$(FLOW_BUILD)/$(1)/check_floorplan.log,$$(MACRO_LEFS_$(1)))
 
 check-floorplan-$(1)-routed:
 	@test -f $$($(1)_RESULTS)/6_final.def || (echo "check-floorplan-$(1)-routed: no routed database"; exit 1)
-	@$$(call floorplan_check,$(1),routed,$$($(1)_RESULTS)/6_final.def,$(FLOW_BUILD)/$(1)/check_floorplan_routed.log)
+	@$$(call floorplan_check,$(1),routed,$$($(1)_RESULTS)/6_final.def,$(FLOW_BUILD)/$(1)/check_floorplan_routed.log,\
+	    $$(if $$(filter pitaya_top,$(1)),$$(foreach level,$$(PARTITIONS),$(FLOW_BUILD)/$$(level)/views_routed/$$(level).lef),$$(MACRO_LEFS_$(1))))
 endef
 $(foreach level,$(LEVELS),$(eval $(call FLOORPLAN_CHECK_RULE,$(level))))
 
