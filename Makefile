@@ -73,10 +73,12 @@ ci-layout: ci-flow
 ci: ci-sources ci-layout
 
 # FULL SIGN-OFF
-# Every level from its sources to GDS, the partitions' routed views for the
-# top, then a whole sign-off run of each level, one at a time, and the own
-# checks on the routed netlists. Every step runs even when an earlier one
-# fails, and the target fails if any did.
+# Both revisions: every level from its sources to GDS, the partitions'
+# routed views for the top, a whole sign-off of each level, one at a time,
+# and the own checks on the routed netlists; then the ECO rounds to 870 ps on
+# those databases, the sign-off of each ECO configuration and the own checks
+# at the raised clock; then the hand-off views. Every step after the layout
+# runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_LEVELS_FAILED = build/signoff/failed
 
 .PHONY: signoff layout
@@ -92,8 +94,14 @@ signoff: layout
 	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || echo $$level >> $(SIGNOFF_LEVELS_FAILED); \
 	done
 	@$(MAKE) --no-print-directory -k own-checks STAGE=final || echo own-checks >> $(SIGNOFF_LEVELS_FAILED)
+	@$(MAKE) --no-print-directory eco-layout || echo eco-layout >> $(SIGNOFF_LEVELS_FAILED)
+	@for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$${level}_eco.toml -j $(SIGNOFF_CORES) || echo $${level}_eco >> $(SIGNOFF_LEVELS_FAILED); \
+	done
+	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) STAGE=eco || echo eco-checks >> $(SIGNOFF_LEVELS_FAILED)
+	@$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_LEVELS_FAILED)
 	@if [ -s $(SIGNOFF_LEVELS_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LEVELS_FAILED))"; exit 1; fi
-	@echo "make signoff: every level signed off and every own check passed"
+	@echo "make signoff: both revisions signed off at every level, every own check passed, hand-off views built"
 
 # TIMING ECO TO 870 PS
 # The ECO rounds on the signed-off databases (make signoff first), a whole
