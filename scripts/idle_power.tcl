@@ -74,3 +74,25 @@ set json [require_env POWER_FILE]
 report_power -format json -digits 6 > $json
 report_power
 puts "idle_power: $run power written to $json"
+
+# TOP CELLS
+# The power of each of the top's own cells in the workload, for the top's
+# drop analysis (top_ir.tcl). The partitions' cells are left out.
+if {[info exists ::env(INSTANCE_POWER_FILE)] && $::env(INSTANCE_POWER_FILE) ne ""} {
+    set out [open $::env(INSTANCE_POWER_FILE) w]
+    set count 0
+    foreach cell [get_cells *] {
+        if {[get_property $cell is_hierarchical]} {
+            continue
+        }
+        set name [get_full_name $cell]
+        if {[regexp {^u_(engine[0-3]|linebuf)/} $name]} {
+            continue
+        }
+        lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage total
+        puts $out "$name\t$total"
+        incr count
+    }
+    close $out
+    puts "idle_power: power of $count top cells written to $::env(INSTANCE_POWER_FILE)"
+}

@@ -48,10 +48,28 @@ def main():
     parser.add_argument("--partition", action="append", default=[], required=True,
                         help="LEVEL=REPORT of a partition")
     parser.add_argument("--limit", type=float, required=True, help="drop allowed on each rail, in percent")
+    parser.add_argument("--top-own", help="the top's drop by top_ir.tcl, which replaces the sign-off figure")
     arguments = parser.parse_args()
 
     top_level, _, top_report = arguments.top.partition("=")
     top = level_drops(top_level, pathlib.Path(top_report))
+    if arguments.top_own:
+        # Sign-off draws each partition's whole current at its centre, so its
+        # figure for the top rests on that point's distance to a strap.
+        own_file = pathlib.Path(arguments.top_own)
+        if not own_file.is_file():
+            fail(f"no drop figure of the top's own cells ({own_file})")
+        own = {}
+        for line in own_file.read_text().splitlines():
+            found = re.fullmatch(r"(\S+) ([0-9.]+)", line.strip())
+            if not found:
+                fail(f"{own_file}: unreadable line {line!r}")
+            own[found[1]] = float(found[2])
+        if own.keys() != top.keys():
+            fail(f"{own_file} has rails {sorted(own)}, sign-off {sorted(top)}")
+        for rail in sorted(top):
+            print(f"ir_sum: {top_level} {rail} {own[rail]:.3f}% by its own cells (sign-off {top[rail]:.3f}%)")
+        top = own
     partitions = {}
     for entry in arguments.partition:
         level, _, report = entry.partition("=")

@@ -1,0 +1,125 @@
+fconfigure stdout -buffering line
+proc require_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "top_ir: FAIL $name is not set"
+        exit 1
+    }
+    return $::env($name)
+}
+
+proc require_file {file} {
+    if {![file exists $file]} {
+        puts "top_ir: FAIL $file does not exist"
+        exit 1
+    }
+    return $file
+}
+
+# LAYOUT
+foreach lef [require_env LEF_FILES] {
+    read_lef [require_file $lef]
+}
+read_def [require_file [require_env DEF_FILE]]
+set block [ord::get_db_block]
+
+# RESISTANCE
+# The drop analysis takes each layer's resistance a square from the database,
+# which the kit's LEF leaves unset. The platform's figures a micron of
+# minimum-width wire, times that width, give it, and its via figures give
+# the cuts'. M8, M9 and their vias, which the top leaves empty, take M7's.
+set layer_ohms {}
+proc set_layer_rc {args} {
+    global layer_ohms
+    set options [dict create {*}$args]
+    set name [expr {[dict exists $options -layer] ? [dict get $options -layer] : [dict get $options -via]}]
+    dict set layer_ohms $name [expr {[dict get $options -resistance] * 1000.0}]
+}
+proc set_wire_rc {args} {}
+source [require_file [require_env RC_FILE]]
+set tech [ord::get_db_tech]
+foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] eq "ROUTING"} {
+        set from [expr {[dict exists $layer_ohms $name] ? $name : "M7"}]
+        set width [ord::dbu_to_microns [[$tech findLayer $from] getWidth]]
+        $layer setResistance [expr {[dict get $layer_ohms $from] * $width}]
+    } elseif {[$layer getType] eq "CUT"} {
+        $layer setResistance [dict get $layer_ohms [expr {[dict exists $layer_ohms $name] ? $name : "V7"}]]
+    }
+}
+foreach name {M1 M2 M7 V1} {
+    puts [format "top_ir: %s at %.3f ohm" $name [[$tech findLayer $name] getResistance]]
+}
+
+# POWER
+# The top's own cells draw their workload power. A partition's current enters
+# through the vias from the M7 straps onto its M6 pins all over its area, so
+# the drop inside it is judged at its own level; here it draws nothing,
+# unless POINT_LOADS names partitions whose own power is drawn at one point,
+# as the top's sign-off run does.
+set instances {}
+foreach inst [$block getInsts] {
+    dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+set drawn 0
+set power 0.0
+set lines [split [read [open [require_file [require_env INSTANCE_POWER_FILE]]]] "\n"]
+foreach line $lines {
+    if {$line eq ""} {
+        continue
+    }
+    lassign [split $line "\t"] name watts
+    if {![dict exists $instances $name]} {
+        puts "top_ir: FAIL no instance $name in the layout"
+        exit 1
+    }
+    set inst [dict get $instances $name]
+    psm::set_inst_power $inst [sta::cmd_scene] $watts
+    set power [expr {$power + $watts}]
+    incr drawn
+}
+if {[info exists ::env(POINT_LOADS)]} {
+    foreach {name watts} $::env(POINT_LOADS) {
+        psm::set_inst_power [$block findInst $name] [sta::cmd_scene] $watts
+        set power [expr {$power + $watts}]
+        puts "top_ir: $name draws [format %.1f [expr {$watts * 1e3}]] mW at one point"
+    }
+}
+puts [format "top_ir: %d cells drawing %.2f mW" $drawn [expr {$power * 1e3}]]
+
+# DROP
+# Each net is fed over its pins on M7, as the specification's budget of 1%
+# for the top assumes.
+set supply [require_env SUPPLY_VOLTS]
+set limit [require_env LIMIT_PCT]
+set failed 0
+set summary [open [file join [require_env OUT_DIR] top_ir.txt] w]
+foreach {net ground} {VDD 0 VSS 1} {
+    set_pdnsim_net_voltage -net $net -voltage [expr {$ground ? 0 : $supply}]
+    set file [file join [require_env OUT_DIR] $net.voltage.csv]
+    analyze_power_grid -net $net -voltage_file $file
+    set worst 0.0
+    set place {}
+    set rows [split [read [open $file]] "\n"]
+    foreach row [lrange $rows 1 end] {
+        set fields [split $row ,]
+        if {[llength $fields] < 6} {
+            continue
+        }
+        set volts [lindex $fields 5]
+        set drop [expr {$ground ? $volts : $supply - $volts}]
+        if {$drop > $worst} {
+            set worst $drop
+            set place "[lindex $fields 0] ([lindex $fields 3], [lindex $fields 4])"
+        }
+    }
+    set pct [expr {100.0 * $worst / $supply}]
+    set verdict [expr {$pct <= $limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr failed
+    }
+    puts [format "top_ir: %s %s %.3f%% (%.2f mV) at %s, limit %s%%" $verdict $net $pct [expr {$worst * 1e3}] $place $limit]
+    puts $summary [format "%s %.4f" $net $pct]
+}
+close $summary
+exit [expr {$failed ? 1 : 0}]
