@@ -125,8 +125,27 @@ slvt-share:
 SIGNOFF_REPORTS ?= build/signoff
 
 .PHONY: ir-sum
-ir-sum:
+# THE TOP'S OWN DROP
+# Sign-off's drop analysis of the top draws each partition's whole current at
+# the partition's centre. This one draws the workload power of the top's own
+# cells (from idle-power), feeds each net over its M7 pins, and leaves each
+# partition's drop to its own level.
+TOP_IR := $(CHECKS)/top_ir
+stage_def = $(if $(filter eco,$(STAGE)),$(call eco_results,$(1)),$($(1)_RESULTS))/6_final.def
+
+.PHONY: top-ir
+top-ir:
+	@mkdir -p $(TOP_IR)
+	@rm -f $(TOP_IR)/top_ir.txt
+	@LEF_FILES="$(CELL_LEFS) $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views_routed/$(level).lef)" \
+	RC_FILE=$(ASAP7)/setRC.tcl DEF_FILE=$(call stage_def,pitaya_top) INSTANCE_POWER_FILE=$(POWER)/top_cells.tsv \
+	SUPPLY_VOLTS=0.7 LIMIT_PCT=1 OUT_DIR=$(TOP_IR) POINT_LOADS="$(TOP_IR_POINT_LOADS)" \
+	$(OPENROAD) -no_splash -exit $(abspath scripts/top_ir.tcl) > $(TOP_IR)/top_ir.log 2>&1; \
+	status=$$?; grep -a "^top_ir: " $(TOP_IR)/top_ir.log || tail -20 $(TOP_IR)/top_ir.log; exit $$status
+
+ir-sum: top-ir
 	@$(PYTHON) scripts/ir_sum.py --top pitaya_top=$(SIGNOFF_REPORTS)/pitaya_top$(REPORT_SUFFIX)/report.json \
+	    --top-own $(TOP_IR)/top_ir.txt \
 	    $(foreach level,$(PARTITIONS),--partition $(level)=$(SIGNOFF_REPORTS)/$(level)$(REPORT_SUFFIX)/report.json) \
 	    --limit $(IR_LIMIT)
 
@@ -172,6 +191,7 @@ window=$$($(PYTHON) scripts/idle_power.py window --run $(1) --log $(POWER)/$(1)_
 echo "$(1): dump $$window"; \
 $(call power_sim,$(1),+vcd=$(POWER)/$(1).vcd $$window) > $(POWER)/$(1)_dump.log 2>&1; \
 RUN=$(1) VCD_FILE=$(POWER)/$(1).vcd POWER_FILE=$(POWER)/$(1)_power.json \
+INSTANCE_POWER_FILE=$(if $(filter workload,$(1)),$(POWER)/top_cells.tsv) \
 LIB_FILES="$(call cell_libs,TT) $(SRAM_LIBS)" NETLISTS="$(NETLISTS)" PARASITICS="$(PARASITICS)" \
 WIRES=$(WIRES) CLOCK_SLEW=$(CLOCK_SLEW_PS) SDC_FILE=$(abspath $(CONSTRAINTS)/$(TOP_SDC)) \
 $(STA) -no_splash -threads $(THREADS) -exit $(abspath scripts/idle_power.tcl) > $(POWER)/$(1)_power.log 2>&1; \
