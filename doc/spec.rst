@@ -562,12 +562,13 @@ the columns at full height and carries the request and response buses.
       |  |   engine 0   | e|           |
       +--+--------------+-l+-----------+
 
-Sizes. Scan flops are swapped in after the floorplan, so every flop is counted at the area of SDFHx1
-(0.3645 um2, against 0.2916 um2 for DFFHQNx1), and the cell area then gets 8% for the clock tree and repair
-buffers. Macros count at their LEF outlines, and utilisation counts cells, taps and macros over the core.
-The first cut assumed 0.11 um2 a cell and the estimated cell counts. The table below derives the floorplan
-from the first run of the first synthesis (run record First synthesis), which was made at eight lanes, and
-counts standard cells only.
+Sizes. Utilisation counts cells, taps and macros over the core, fill aside, and is held within 1 point of the
+target on the routed database: 54% in the engine, 46% in the line buffer. The first floorplan was derived at
+eight lanes from the first synthesis (run record First synthesis), with every flop counted at the area of
+SDFHx1 and 8% added for the tree and repair buffers. At six lanes it left the routed engine at 52.5% and the
+line buffer at 47.2% (release run of 2866c94), outside that band, so the floorplan is derived again from
+those routed databases. A partition's core keeps 1.08 um (four rows) from its die edge for the pins. Die
+widths are whole sites (0.054 um) and heights whole rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -576,24 +577,12 @@ counts standard cells only.
    * -
      - engine
      - line buffer
-     - top (own)
-   * - cells
-     - 30,823
-     - 2,826
-     - 10,464
-   * - flops
-     - 5,749
-     - 450
-     - 2,705
-   * - cell area, flops at SDFHx1
-     - 4,657.5 um2
-     - 432.2 um2
-     - 1,686.9 um2
-   * - with 8%
-     - 5,030.1 um2
-     - 466.8 um2
-     - 1,821.8 um2
-   * - macros
+     - top
+   * - routed area at six lanes, 2866c94
+     - 7,205 um2
+     - 12,004 um2
+     -
+   * - of which macros
      - 2,380.9 um2
      - 11,235.8 um2
      -
@@ -602,40 +591,38 @@ counts standard cells only.
      - 46%
      -
    * - core needed
-     - 13,724 um2
-     - 25,440 um2
+     - 13,343 um2
+     - 26,095 um2
      -
    * - core chosen
-     - 162.00 x 84.78 um (53.96%)
-     - 89.64 x 283.77 um (46.01%)
-     -
+     - 159.516 x 83.70 um (13,351.5 um2)
+     - 89.64 x 291.06 um (26,090.6 um2)
+     - 272.484 x 381.51 um
    * - die
-     - 164.16 x 86.94 um
-     - 91.80 x 285.93 um
-     - 276.048 x 386.91 um
+     - 161.676 x 85.86 um
+     - 91.80 x 293.22 um
+     - 273.564 x 382.59 um (104,663 um2)
+   * - routed on this floorplan
+     - 54.04%
+     - 45.92%
+     -
 
-At eight lanes the engine came out 1.4 times its estimated 22,000 cells, at about 0.14 um2 a cell (flops are
-19% of its cells), so it grows from the first cut's 120 x 74 um. The line buffer's eight SRAMs set its size. A
-partition's core keeps 1.08 um (four rows) from its die edge for the pins. Die widths are whole sites
-(0.054 um) and heights whole rows (0.27 um).
-
-The floorplan has not been derived again for six lanes. Six lanes and the later RTL leave the engine at
-28,389 cells instead of 30,823, so at global placement of the six-lane working tree of 2026-12-20 17:47 UTC
-the engine uses 51% of its core and the line buffer 47% (run record Top timing by RTL changes). The floorplan
-check accepts from 4 points below to 1.5 points above the target at global placement, so both pass.
+The last row is from the routed databases of the closure at this outline (run record Closure at the outline).
+The engine keeps its height within a row of the old one and gives up 2.5 um of width. The line buffer keeps
+its width, which the outline fixes, and grows 7.3 um north. The top's outline goal is 105,000 um2.
 
 Outline. From west to east the top holds a 0.54 um core margin, the 5 um port strip, a 1 um halo, an engine,
-the 12 um channel, the line buffer and a 1.62 um margin. The engine column holds four engines and three
-12 um channels with a halo at each end. With the engine's core area fixed, the 1.4:1 outline gives
+the 12 um channel, the line buffer, a 1 um halo and the 0.54 um core margin. The engine column holds four
+engines and three 12 um channels with a halo at each end. With the engine's core area fixed, the 1.4:1 outline gives
 
-* width = engine width + 112 um,
-* height = 4 x engine height + 39.1 um,
+* width = engine width + 111.888 um,
+* height = 4 x engine height + 39.15 um,
 
-and so an engine of 164.16 x 86.94 um and an outline of 276.048 x 386.91 um (1,433 rows, 1.402:1). The line
-buffer takes 285.93 um of the east column from the south, which leaves 98 x 94 um north of it for dispatch,
-the tracker, merge and the registers. The top's own cells (1,822 um2) also use the channel and the strip.
-The channels come out at 11.988 um, because partitions with M4 pins on the 0.048 um grid are placed on the
-track below.
+and so, with the engine above, an outline of 273.564 x 382.59 um (5,066 sites by 1,417 rows, 1.399:1). The
+line buffer takes 293.22 um of the east column from the south, which leaves 91.8 x 87.3 um north of it for
+dispatch, the tracker, merge and the registers. The top's own cells also use the channel and the strip. Partitions
+with M4 pins are placed on the 0.048 um tracks, so the engines are spaced by a whole number of tracks,
+rounded down: the channels between engines come out at 11.964 um and the one between the columns at 12 um.
 
 Macros. Every SRAM has its pins on its left edge on M4, so the macros stand in back-to-back pairs: the west
 one mirrored (MY) with its pins facing east, the east one in R0 facing west, and a spine of logic between
@@ -742,9 +729,41 @@ each partition.
 
 The split holds only if the engines' registers and the top's are clocked together. The top's tree therefore
 reaches each partition's clock pin earlier than its own registers by the partition's insertion delay, taken
-from the partition's timing views. The root sits at the channel's mid-height, and we aim at 250 ps of
-insertion at SS, top and partition together. Port budgets count from the mean clock arrival at the port
-registers, so the insertion itself is not part of them.
+from the partition's timing views. Port budgets count from the mean clock arrival at the port registers, so
+the insertion itself is not part of them.
+
+The clock port is on the north edge and the root at the channel's mid-height, so the branch to engine 0
+runs about 340 um from the port. The first plan aimed at 250 ps of insertion at SS, top and partition
+together, which would leave the engine's own tree under 50 ps. The insertion follows from the parts of the
+longest branch instead, at SS on the extracted wires of the closure at the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Delay
+     - Arrival
+   * - port and port buffer (BUFx16f)
+     - 29 ps
+     - 29 ps
+   * - two trunk stages of about 95 um on M7 (BUFx16f)
+     - 99 ps
+     - 129 ps
+   * - branch buffer and a repeater halfway to the far engines (BUFx12f, BUFx16f)
+     - 56 ps
+     - 185 ps
+   * - wire to the partition's clock gate, and the gate (ICGx4)
+     - 70 ps
+     - 255 ps
+   * - the engine's own tree, to its mean register arrival
+     - 172 ps
+     - 427 ps
+
+So no engine register is clocked before about 430 ps, and every other branch is delayed to the latest one.
+We aim at 480 ps at SS, which leaves room for the top's own register tree, whose figure on placement
+estimates runs up to 20 ps short of the extracted one. The insertion costs only the 5% derate on the part of
+a port path that two registers do not share.
 
 Inputs have a minimum delay of 0, so hold at FF on the port paths is met by delay cells in the west strip,
 which keeps room for them. Flat timing across the hierarchy is checked by our own script, because sign-off times
@@ -824,12 +843,14 @@ at most 3% of any partition's instances and stays equivalent to the frozen RTL.
 
 The ECO runs on each level's signed-off database and leaves that database as it is. A round
 (``eco/timing_round.tcl``) reads the database with the constraints at 870 ps and its extracted wires, repairs
-setup by cell sizing and threshold swaps with a 15 ps margin, legalises the resized cells while every other
-cell is locked, routes again only the nets whose pins changed or moved, and fills. The flow's own final
+setup by cell sizing and threshold swaps with a 15 ps margin (25 ps in the engine), then hold by buffers
+with a 5 ps margin, legalises the changed cells while every other cell is locked, routes again only the nets
+whose pins changed or moved, and fills. The flow's own final
 report and GDS stages then make the ECO database. The partitions go first, and the top's round reads their
 ECO databases through new timing views. Each level has an ECO sign-off configuration, generated from its
-signed-off one, with the clock at 870 ps as its own target and a frozen start at the signed-off layout that
-keeps its ports, logic, clock tree, pins and outline. Our own share check holds the instances that a level's
+signed-off one, with a frozen start at the signed-off layout that keeps its ports, logic, clock tree, pins
+and outline. Its limits file equals the signed-off one except for the raised figures: clk 870 ps, clk_reg
+1,740 ps, setup uncertainty 3% of the period (26.1 ps), cmd 435 ps, rec 348 ps, ref and chr 391 ps. Our own share check holds the instances that a level's
 rounds added, removed, resized or moved to 3% of its signed-off instances.
 
 Line-buffer ordering
