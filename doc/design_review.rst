@@ -81,7 +81,8 @@ rows from our own runs. No requirement was eased.
      - high
      - Budgets count from the mean register arrival. The top tree reaches each partition pin early by the
        partition's insertion delay, and 250 ps of insertion is aimed at. Hold delay cells go in the west
-       strip.
+       strip. The closure at the outline derived the insertion from the longest branch instead (specification,
+       section Timing across boundaries) and aims at 480 ps.
      - flat timing at SS and FF, sign-off clock check on port registers. Needs routed partitions.
    * - DR-9
      - rec0_ready formed from the tracker's enable in the north-east travels about 420 um (about 190 ps at

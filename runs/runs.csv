@@ -52,3 +52,17 @@ eco_top_round,2026-12-21 01:52,pitaya_top,ECO round 870 ps,5.1,0,12.4,,,,11 cell
 eco_engine_signoff,2026-12-21 02:08,pitaya_engine,sign-off 870 ps,11.8,0,10.3,,0,4744,SIGNOFF PASS pitaya_engine_eco (28 checks; frozen included)
 eco_linebuf_signoff,2026-12-21 02:15,pitaya_linebuf,sign-off 870 ps,33.2,0,13.5,,0,651.2,SIGNOFF PASS pitaya_linebuf_eco (27 checks) on the signed-off layout
 eco_top_signoff,2026-12-21 02:15,pitaya_top,sign-off 870 ps,,,-2.0,,7879,,FAIL on sdc (absolute port delays of the specification) slack (hold on ref0_ready) lvs and drc (fill cells of the ECO GDS)
+outline_engine_route,2026-12-21 03:27,pitaya_engine,final report,21.9,0,7.8,2,0,7215.1,new floorplan 161.676 x 85.86 um; 54.04% routed; own insertion 172.2 ps at SS
+outline_linebuf_route,2026-12-21 03:27,pitaya_linebuf,final report,49.1,0,13.6,0,0,11981.8,new floorplan 91.80 x 293.22 um; 45.92% routed
+outline_top_first,2026-12-21 03:33,pitaya_top,final report,41.9,0,15.7,0,0,,new outline with the old trunk; top registers at 491.3 ps in the flow
+outline_top_trunk,2026-12-21 03:35,pitaya_top,final report,14.0,0,15.6,0,0,,two trunk stages and branch repeaters; top registers at 477.0 ps; channels 12.012 um (floorplan check FAIL)
+outline_top_spaced,2026-12-21 04:27,pitaya_top,final report,29.3,0,17.1,6,0,,engines spaced by whole tracks; channels 11.964 um; top registers at 471.2 ps
+outline_top_strap_trial,2026-12-21 05:07,pitaya_top,final report,-72.0,-2373.2,16.9,484,0,,M7 straps moved over the engines' centre line; a pair in mid-channel; dropped
+outline_engine_signoff,2026-12-21 04:00,pitaya_engine,sign-off,21.4,0,9.1,,0,4753.4,SIGNOFF PASS (27 checks) on the working build
+outline_linebuf_signoff,2026-12-21 03:53,pitaya_linebuf,sign-off,61.5,0,11.6,,0,626.5,SIGNOFF PASS (27 checks) on the working build
+outline_top_signoff,2026-12-21 05:50,pitaya_top,sign-off,27.9,0,14.2,,0,2179.8,SIGNOFF OPEN (28 passed; ir open as a tool row: 1.20% at the engines' centres); own top-ir VDD 0.747%
+outline_eco_engine_round,2026-12-21 04:01,pitaya_engine,ECO round 870 ps,14.9,0,13.5,,0,,208 of 36162 instances changed (0.58%); hold repair after setup
+outline_eco_top_round,2026-12-21 05:12,pitaya_top,ECO round 870 ps,9.4,0,17.1,,0,,6 of 22047 instances changed (0.03%); GDS merge finds every LEF
+outline_eco_engine_signoff,2026-12-21 04:30,pitaya_engine,sign-off 870 ps,14.0,0,13.6,,0,4757.7,SIGNOFF PASS pitaya_engine_eco (28 checks; frozen included)
+outline_eco_linebuf_signoff,2026-12-21 04:14,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,SIGNOFF PASS pitaya_linebuf_eco (27 checks)
+outline_eco_top_signoff,2026-12-21 05:50,pitaya_top,sign-off 870 ps,6.1,0,14.2,,0,2180.2,SIGNOFF OPEN pitaya_top_eco (29 passed; ir open as a tool row: 1.23%); lvs and drc pass
