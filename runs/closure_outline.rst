@@ -108,7 +108,13 @@ after); overflow is the global router's final count and DRC the detailed router'
    * - line buffer insertion SS / FF
      - 85.6 / 48.4
      - 85.5 / 48.2
-   * - top clock latency / skew (sign-off, own registers, SS)
+   * - clock latency / skew at SS (sign-off), engine
+     - 219 / 12.6
+     - 210 / 11.1
+   * - clock latency / skew at SS (sign-off), line buffer
+     - 105 / 3.5
+     - 108 / 2.8
+   * - clock latency / skew at SS (sign-off), top's own registers
      - 522 / 44
      - 496 / 37
    * - global route overflow, engine / line buffer / top
