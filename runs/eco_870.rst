@@ -234,10 +234,27 @@ The top's ECO run passes slack, sdc, lvs and drc, which the first attempt failed
 partition-centre figure of the outline closure (run record of that name), 1.23% at the engines' centres,
 and stands in ``signoff/pending`` with the own check ``top-ir`` in its place.
 
+Own checks at 870 ps on those databases (working build, 05:54 to 06:31 UTC): the share of changed
+instances passes (engine 0.58%, top 0.03%), as do SLVT (11.0%), the four-state reset, scan shift, idle
+power (8.9%, 3.00 of 33.77 mW) and the IR sum (VDD 1.56%, VSS 1.40%, with the top's own drop). Flat timing
+misses setup by 0.25 ps::
+
+    flat_timing: FAIL func    slow  setup WNS     -0.25 ps  TNS       -0.25 ps
+
+on ``ref3_ready`` into ``u_engine3/u_ref.entry[2][124]``. The input delay counts from the top's mean
+register arrival, 505 ps into the tree at SS, and the 5% derate on that unshared path is more than the
+engine's own sign-off sees. A third attempt raised the engine's margin from 25 to 35 ps (a trial at 4
+threads, not kept): 151 instances changed, the round again ended at +14.6 ps on ``cmd_valid`` into
+``u_ctrl.command_head[13]``, and flat timing read -0.49 ps on the same port. A wider margin does not reach
+the ready inputs, since the repair stops on a port path that sizing cannot mend.
+
 Open
 ----
 
 - The top's ``ir`` item (a ``tool:`` row), as at 909 ps.
+- Flat timing at 870 ps, -0.25 ps on ``ref3_ready`` (``signoff/pending``, ``flat_timing_870``). The
+  constraints round the 45% share up to 392 ps, against the specification's 391 ps, at which the path
+  would meet with 0.75 ps; a repair aimed at the engines' ready inputs is the next step.
 
 The release run (run record "Release 1.0") repeats the rounds from a clean clone and gives the figures of
 record, with the worst paths of each round.

@@ -19,6 +19,11 @@ Runs:
   record "Second full pass"), then ``STAGE=final`` from 23:58 to 00:28 UTC and ``ir-sum`` at 00:45 on the
   three whole sign-off reports. These are the figures of record.
 
+- release 1.0: the clean clone of commit ``7b92554`` (run record "Release 1.0"), ``make signoff``, which runs
+  ``own-checks STAGE=final`` after the signed-off levels and the ECO checks at ``STAGE=eco`` after the ECO
+  configurations. Its netlists at 909 ps are bit for bit those of the working build of 2026-12-21, on which
+  the same checks ran from 04:30 to 06:30 UTC first.
+
 The figures below name the run they come from. Slacks in ps, power in mW.
 
 Targets
@@ -60,6 +65,38 @@ Targets
      - the netlists and parasitics of STAGE, ``constraints/pitaya_top.sdc``
      - 6 min placed, 11 to 13 min routed
      - PASS in every mode and corner (release); FAIL -0.4 routed in the first runs
+
+Floorplan on the routed databases
+---------------------------------
+
+``check-floorplan-LEVEL-routed`` runs ``scripts/check_floorplan.tcl`` on a level's routed DEF, where it
+holds utilisation within 1 point of the specification's target (54% engine, 46% line buffer), and
+``floorplan-routed`` runs it for every level. At global placement the figure is printed and not judged. It
+fails on the release run of ``2866c94`` (52.46% and 47.19%) and passes on the closure at the outline
+(54.04% and 45.92%), as its run record shows. On the routed top, placed with engines 97.86 um apart, it
+failed on two channels of 12.012 um; the engines are now spaced by whole tracks.
+
+The top's own drop
+------------------
+
+``top-ir`` (``scripts/top_ir.tcl``, OpenROAD's drop analysis) reads the routed top, gives each of the top's
+own cells its workload power, which ``idle-power`` writes (``top_cells.tsv``), feeds each net over its M7
+pins and holds the worst drop to the top's 1%. A partition's current enters through its via stacks all over
+its area, so its drop is left to its own level, where sign-off judges it. Each layer's resistance a square
+is the platform's figure a micron of minimum-width wire times that width (M1 1.268, M7 0.401 ohm), and a
+cut's the platform's via figure. ``ir-sum`` adds the worst partition's sign-off drop to this figure.
+
+On the routed top of the closure at the outline (working build, STAGE=final)::
+
+    top_ir: 15560 cells drawing 6.32 mW
+    top_ir: PASS VDD 0.747% (5.23 mV) at FILLER_639_3288 (178.2540, 173.0700), limit 1%
+    top_ir: PASS VSS 0.583% (4.08 mV) at clkbuf_2_1_0_u_dispatch_u_cg_queue_gated_clk (169.8300, 177.1200), limit 1%
+
+With engine 0's power drawn at one point as sign-off draws it (``TOP_IR_POINT_LOADS="u_engine0 0.0363"``)
+it fails with sign-off's figure::
+
+    top_ir: u_engine0 draws 36.3 mW at one point
+    top_ir: FAIL VDD 1.201% (8.41 mV) at u_engine0 (87.3780, 44.0610), limit 1%
 
 Four-state reset
 ----------------
