@@ -20,7 +20,7 @@ proc report_round {title} {
         $title [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
         [expr {[sta::worst_slack_cmd min] * 1e12}]]
     foreach {check type} {setup max hold min} {
-        set path [lindex [find_timing_paths -path_delay $type -group_path_count 1] 0]
+        set path [lindex [find_timing_paths -path_delay $type -sort_by_slack -group_path_count 1] 0]
         if {$path ne ""} {
             puts [format "eco_round:   worst %s path %s to %s" $check \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
