@@ -66,3 +66,9 @@ outline_eco_top_round,2026-12-21 05:12,pitaya_top,ECO round 870 ps,9.4,0,17.1,,0
 outline_eco_engine_signoff,2026-12-21 04:30,pitaya_engine,sign-off 870 ps,14.0,0,13.6,,0,4757.7,SIGNOFF PASS pitaya_engine_eco (28 checks; frozen included)
 outline_eco_linebuf_signoff,2026-12-21 04:14,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,SIGNOFF PASS pitaya_linebuf_eco (27 checks)
 outline_eco_top_signoff,2026-12-21 05:50,pitaya_top,sign-off 870 ps,6.1,0,14.2,,0,2180.2,SIGNOFF OPEN pitaya_top_eco (29 passed; ir open as a tool row: 1.23%); lvs and drc pass
+release_1_0_engine,2026-12-21 06:08,pitaya_engine,sign-off,21.4,0,9.1,2,0,4753.4,release 1.0 (clean clone of 7b92554): SIGNOFF PASS (28 checks; record compared)
+release_1_0_linebuf,2026-12-21 06:14,pitaya_linebuf,sign-off,61.5,0,11.6,0,0,626.5,release 1.0: SIGNOFF PASS (28 checks)
+release_1_0_top,2026-12-21 06:55,pitaya_top,sign-off,27.9,0,14.2,6,0,2179.8,release 1.0: SIGNOFF OPEN (29 passed; ir a tool row); own checks PASS at 909 ps; top-ir VDD 0.747%
+release_1_0_engine_eco,2026-12-21 07:36,pitaya_engine,sign-off 870 ps,14.0,0,13.6,,0,4757.7,release 1.0: SIGNOFF PASS pitaya_engine_eco (29 checks); 208 instances changed (0.58%)
+release_1_0_linebuf_eco,2026-12-21 07:42,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,release 1.0: SIGNOFF PASS pitaya_linebuf_eco (28 checks)
+release_1_0_top_eco,2026-12-21 08:07,pitaya_top,sign-off 870 ps,6.1,0,14.2,,0,2180.2,release 1.0: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row); own flat timing -0.25 ps (missed); make signoff failed: eco-checks
