@@ -40,31 +40,45 @@ Targets
    * - ``reset-x``
      - the RTL of ``designs/pitaya_top.json``, ``tests/reset_x_tb.sv``
      - 1 s
-     - PASS (release); FAIL on the first two runs
+     - PASS (release 1.0 and 2866c94); FAIL on the first two runs
    * - ``reset-x-netlist``
      - the netlists of STAGE, the same testbench
      - 2 s
-     - PASS (release); FAIL on the first two runs, ``ref*_last`` and ``scan_out`` unknown
+     - PASS at 909 and 870 ps (release 1.0); FAIL on the first two runs, ``ref*_last`` and ``scan_out``
+       unknown
    * - ``scan-shift``
      - the netlists of STAGE, ``tests/scan_shift_tb.sv``
      - 5 s
-     - PASS, twelve chains (every run)
+     - PASS, twelve chains (every run, both revisions of release 1.0)
    * - ``slvt-share``
      - the netlists of STAGE
      - 1 s
-     - PASS, 13.5% (release); 9.0% placed, 9.8% routed in the first runs
+     - PASS, 10.9% at 909 ps and 11.0% at 870 ps (release 1.0); 13.5% (2866c94); 9.0% placed, 9.8% routed in
+       the first runs
    * - ``idle-power``
      - the netlists and parasitics of STAGE, the testbench's idle and workload runs
      - 19 min placed, 22 min routed
-     - PASS, 9.2% (release); FAIL, 17.9% placed and 21.1% routed in the first runs
+     - PASS, 8.9% at both clocks (release 1.0); 9.2% (2866c94); FAIL, 17.9% placed and 21.1% routed in the
+       first runs
    * - ``ir-sum``
      - ``build/signoff/LEVEL/report.json`` of the three levels
      - 1 s
-     - PASS, VDD 1.624%, VSS 1.620% (release); FAIL before, no top report with ir
+     - PASS, VDD 1.506% and VSS 1.353% at 909 ps, 1.558% and 1.397% at 870 ps, on the top's own drop
+       (release 1.0); VDD 1.624%, VSS 1.620% on sign-off's top figure (2866c94); FAIL before, no top report
+   * - ``floorplan-routed``
+     - the routed DEF of each level
+     - 10 s
+     - PASS (release 1.0); FAIL on the routed databases of 2866c94 (utilisation 52.46% and 47.19%)
+   * - ``top-ir``
+     - the routed top, ``top_cells.tsv`` from ``idle-power``
+     - 30 s
+     - PASS, VDD 0.747% and VSS 0.583% at 909 ps, 0.780% and 0.609% at 870 ps (release 1.0); FAIL with
+       engine 0 as a point load, 1.201%
    * - ``flat-timing``
      - the netlists and parasitics of STAGE, ``constraints/pitaya_top.sdc``
      - 6 min placed, 11 to 13 min routed
-     - PASS in every mode and corner (release); FAIL -0.4 routed in the first runs
+     - PASS in every mode and corner at 909 ps (release 1.0); FAIL at 870 ps, -0.25 setup in func (release
+       1.0); FAIL -0.4 routed in the first runs
 
 Floorplan on the routed databases
 ---------------------------------
