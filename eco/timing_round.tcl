@@ -5,6 +5,7 @@
 # their master are locked while the changed ones are legalised, and only nets
 # whose pins changed or moved are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] port_buffers.tcl]
 load_design eco_start.odb eco_start.sdc
 
 proc read_extracted {spef} {
@@ -53,6 +54,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# Buffers behind input ports, which the repair leaves as they are
+# (port_buffers.tcl), for a level that gives ECO_PORT_MARGIN.
+if {[info exists ::env(ECO_PORT_MARGIN)] && $::env(ECO_PORT_MARGIN) ne ""} {
+    puts "eco_round: [size_port_buffers $::env(ECO_PORT_MARGIN)] port buffers changed, margin $::env(ECO_PORT_MARGIN) ps"
+    report_round "after port buffers"
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,vt_swap" -skip_pin_swap
 report_round "after setup repair"
 
