@@ -13,6 +13,11 @@ ECO_SETUP_MARGIN ?= 15
 ECO_SETUP_MARGIN_pitaya_engine ?= 25
 # Hold at the fast corner, repaired by buffers after the setup repair.
 ECO_HOLD_MARGIN ?= 5
+# The top's port buffers, which the repair leaves alone, are sized where the
+# port keeps less than its 15 ps margin and the 14.4 ps by which flat timing
+# reads the inputs into the engines shorter than the top does on the views
+# (eco/port_buffers.tcl).
+ECO_PORT_MARGIN_pitaya_top ?= 30
 
 # $(call eco_start,LEVEL)
 eco_start = mkdir -p $($(1)_RESULTS:/base=/eco) && \
@@ -21,7 +26,7 @@ eco_start = mkdir -p $($(1)_RESULTS:/base=/eco) && \
 
 # $(call eco_flow,LEVEL,MORE SETTINGS)
 eco_flow = CLK_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1)_eco.sdc) ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN_$(1)),$(ECO_SETUP_MARGIN)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-    $($(1)_FLOW) FLOW_VARIANT=eco $(2)
+    ECO_PORT_MARGIN=$(ECO_PORT_MARGIN_$(1)) $($(1)_FLOW) FLOW_VARIANT=eco $(2)
 
 define ECO_RULE
 .PHONY: eco-$(1)
