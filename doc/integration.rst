@@ -232,7 +232,8 @@ SDC       LEVEL_func.sdc, LEVEL_shift.sdc,               the constraints of each
 ========  =============================================  ==============================================
 
 The timing views are written from the routed database and its parasitics, the top's with the partition
-views of the same revision and corner. They carry no port driver, because the timer would count it into
+views of the same revision and corner, one corner to a timer session, so that no view takes delays of
+another corner. They carry no port driver, because the timer would count it into
 every arc. The constraints are written as the timer reads them on the routed database.
 
 The raised revision's views come from the ECO databases, which the ECO rounds make from the base revision's

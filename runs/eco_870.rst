@@ -248,13 +248,86 @@ threads, not kept): 151 instances changed, the round again ended at +14.6 ps on 
 ``u_ctrl.command_head[13]``, and flat timing read -0.49 ps on the same port. A wider margin does not reach
 the ready inputs, since the repair stops on a port path that sizing cannot mend.
 
+Fourth attempt: the top's port buffers
+--------------------------------------
+
+Flat timing and the top's own timing were set side by side on the release's ECO databases (commit
+``7b92554``; working build, 2026-12-21 09:20 to 09:45 UTC, laypnr and sta sessions at 4 threads on the
+top's ``eco_start.odb`` with the partitions' ECO views, and on the flat netlists):
+
+- The flat run reads every input into the engines 13.4 to 14.4 ps shorter than the top does on the views:
+  ``ref0`` to ``ref3_ready`` 14.4 ps each, ``chr0`` to ``chr3_ready`` 13.4 to 13.6 ps, ``rec0_valid`` 14.1 ps
+  (``ref3_ready`` +14.2 against -0.25, ``rec0_valid`` +17.0 against +2.9). The budgets count from the mean
+  register arrival, and the flat netlist's mean takes in the partitions' registers: 505.0 ps against the
+  top's own 491.7 ps at SS.
+- The top's part of ``ref3_ready`` is the port and its buffer, ``input760``, an RVT ``BUFx4`` that takes
+  49.7 ps to drive 4.2 fF; with the port the strip takes 56.6 ps, against the 40 ps that the engine's
+  constraints leave the top for it. Of the eight ready inputs, five had RVT ``BUFx2`` or ``BUFx4`` port
+  buffers (strips of 45 to 54 ps); the three that the base flow had sized to SLVT ``BUFx6f`` took 17 to
+  23 ps.
+- The repair does not size port buffers. With the top's round repeated at a 30 ps margin, and again with
+  an area weight of 20 per period, ``u_engine3/ref_ready`` stayed the worst endpoint at +14.2 ps and
+  ``input760`` kept its RVT ``BUFx4``; four other cells were resized. Sized by hand in the same session,
+  ``input760`` gave +33.0 ps as SLVT ``BUFx4`` and +42.6 ps as SLVT ``BUFx6f``.
+
+So the round now sizes port buffers itself (``eco/port_buffers.tcl``, called from ``eco/timing_round.tcl``):
+each buffer that an input port drives alone, on a port with less setup slack than the level's
+``ECO_PORT_MARGIN``, gets the buffer among those the round may use that leaves the port's worst path the most
+slack. The top's margin is 30 ps, its round margin of 15 ps and the 14.4 ps by which flat timing reads these
+inputs shorter. The engine's round is unchanged.
+
+The top's round in the working build (2026-12-21 09:47 to 09:52 UTC, 8 threads, on the release's
+databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold at FF
+     - worst setup path
+   * - start at 870 ps
+     - +9.4
+     - +17.1
+     - ``ref3_ready`` to ``u_engine3/ref_ready``
+   * - after 9 port buffers
+     - +11.5
+     - +17.1
+     - ``u_engine3/lb_req_data[83]`` to ``u_channel.req_data_q[83]``
+   * - after setup and hold repair, and after routing
+     - +33.3
+     - +17.1
+     - ``u_channel.req_valid_q`` to ``u_linebuf/req_valid``
+
+The nine port buffers: ``chr0``, ``chr2`` and ``chr3_ready`` from RVT ``BUFx2`` to SLVT ``BUFx12f`` (+18 to
++20 ps to +55 to +57 ps), ``rec0`` to ``rec2_valid`` to SLVT ``BUFx6f`` and ``rec3_valid`` to SLVT
+``BUFx12f`` (+12 to +22 to +48 to +51), ``ref0_ready`` and ``ref3_ready`` from RVT ``BUFx4`` to SLVT
+``BUFx6f`` (+18.4 to +44.3, +9.4 to +37.8). 19 of 22,048 instances changed (0.09%), 38 nets routed again.
+
+Flat timing at 870 ps on those databases (``make flat-timing STAGE=eco``, 09:52 to 10:05 UTC) passes in every
+mode::
+
+    flat_timing: PASS func    slow  setup WNS     17.86 ps  TNS        0.00 ps
+    flat_timing: PASS func    fast  hold  WNS     13.99 ps  TNS        0.00 ps
+
+Its worst setup path is now inside engine 0, ``u_pred.alpha[6]`` into a lane product (+17.9 ps); ``ref3_ready``
+went from -0.25 to +27.95 ps, and every ready input and ``rec0_valid`` now keeps +28 to +47 ps
+(a second flat session on the same netlists, 10:43 UTC).
+
+A whole sign-off of ``pitaya_top_eco`` on that database (09:53 to 10:31 UTC, 8 threads, ``--record``): SIGNOFF
+OPEN, 29 passed, with ``ir`` open as before (1.2311%, the ``tool:`` row); setup +34.5 ps at SS (was +6.1),
+hold +14.2 ps at FF, frozen, lvs and drc pass. The record item had nothing to compare, since this run wrote
+the figures to ``runs/signoff.csv``. The ECO's own checks on the same databases (10:05 to 10:43 UTC, 6
+threads) all pass: four-state reset on the netlists, scan shift of the twelve chains, SLVT 11.1%, idle power
+8.9% (2.995 of 33.769 mW), changed instances engine 0.58% and top 0.09%, and the IR
+sum VDD 1.558%, VSS 1.397% (the top's own VDD 0.780%, VSS 0.609%).
+
 Open
 ----
 
 - The top's ``ir`` item (a ``tool:`` row), as at 909 ps.
-- Flat timing at 870 ps, -0.25 ps on ``ref3_ready`` (``signoff/pending``, ``flat_timing_870``). The
-  constraints round the 45% share up to 392 ps, against the specification's 391 ps, at which the path
-  would meet with 0.75 ps; a repair aimed at the engines' ready inputs is the next step.
+- Flat timing at 870 ps is closed by the fourth attempt (above), and its row left ``signoff/pending``. The
+  constraints still round the 45% share up to 392 ps, against the specification's 391 ps.
 
-The release run (run record "Release 1.0") repeats the rounds from a clean clone and gives the figures of
-record, with the worst paths of each round.
+The release runs (run records "Release 1.0" and "Release 1.1") repeat the rounds from a clean clone and give
+the figures of record, with the worst paths of each round.

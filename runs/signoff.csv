@@ -104,7 +104,7 @@ pitaya_top_eco,bench_ref_block_cycles_max,17
 pitaya_top_eco,bench_ref_blocks_timed,64
 pitaya_top_eco,bench_workload_end_ns,19339.9
 pitaya_top_eco,bench_workload_start_ns,25.907
-pitaya_top_eco,cell_area_um2,2180.19
+pitaya_top_eco,cell_area_um2,2181.28
 pitaya_top_eco,core_area_um2,103955
 pitaya_top_eco,die_area_um2,104663
 pitaya_top_eco,excepted_endpoints,18
@@ -112,8 +112,8 @@ pitaya_top_eco,exceptions,6
 pitaya_top_eco,hold_slack_ns,0.014225
 pitaya_top_eco,max_delays_ns,10.87
 pitaya_top_eco,period_ns,0.87
-pitaya_top_eco,power_mw,218.013
-pitaya_top_eco,setup_slack_ns,0.006138
+pitaya_top_eco,power_mw,218.014
+pitaya_top_eco,setup_slack_ns,0.034507
 pitaya_top_eco,synth_cells,10320
 pitaya_top_eco,timed_endpoints,25263
-pitaya_top_eco,wire_length_um,276678
+pitaya_top_eco,wire_length_um,276687
