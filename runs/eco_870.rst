@@ -252,7 +252,7 @@ Fourth attempt: the top's port buffers
 --------------------------------------
 
 Flat timing and the top's own timing were set side by side on the release's ECO databases (commit
-``7b92554``; working build, 2026-12-21 09:20 to 09:45 UTC, laypnr and sta sessions at 4 threads on the
+``7b92554``; working build, 2026-12-21 09:05 to 09:15 UTC, sessions at 4 threads on the
 top's ``eco_start.odb`` with the partitions' ECO views, and on the flat netlists):
 
 - The flat run reads every input into the engines 13.4 to 14.4 ps shorter than the top does on the views:
@@ -276,7 +276,7 @@ each buffer that an input port drives alone, on a port with less setup slack tha
 slack. The top's margin is 30 ps, its round margin of 15 ps and the 14.4 ps by which flat timing reads these
 inputs shorter. The engine's round is unchanged.
 
-The top's round in the working build (2026-12-21 09:47 to 09:52 UTC, 8 threads, on the release's
+The top's round in the working build (2026-12-21, ended 09:15 UTC, 8 threads, on the release's
 databases):
 
 .. list-table::
@@ -304,7 +304,7 @@ The nine port buffers: ``chr0``, ``chr2`` and ``chr3_ready`` from RVT ``BUFx2`` 
 ``BUFx12f`` (+12 to +22 to +48 to +51), ``ref0_ready`` and ``ref3_ready`` from RVT ``BUFx4`` to SLVT
 ``BUFx6f`` (+18.4 to +44.3, +9.4 to +37.8). 19 of 22,048 instances changed (0.09%), 38 nets routed again.
 
-Flat timing at 870 ps on those databases (``make flat-timing STAGE=eco``, 09:52 to 10:05 UTC) passes in every
+Flat timing at 870 ps on those databases (``make flat-timing STAGE=eco``, 09:16 to 09:27 UTC) passes in every
 mode::
 
     flat_timing: PASS func    slow  setup WNS     17.86 ps  TNS        0.00 ps
@@ -312,12 +312,12 @@ mode::
 
 Its worst setup path is now inside engine 0, ``u_pred.alpha[6]`` into a lane product (+17.9 ps); ``ref3_ready``
 went from -0.25 to +27.95 ps, and every ready input and ``rec0_valid`` now keeps +28 to +47 ps
-(a second flat session on the same netlists, 10:43 UTC).
+(a second flat session on the same netlists, 09:52 UTC).
 
-A whole sign-off of ``pitaya_top_eco`` on that database (09:53 to 10:31 UTC, 8 threads, ``--record``): SIGNOFF
+A whole sign-off of ``pitaya_top_eco`` on that database (09:16 to 09:47 UTC, 8 threads, ``--record``): SIGNOFF
 OPEN, 29 passed, with ``ir`` open as before (1.2311%, the ``tool:`` row); setup +34.5 ps at SS (was +6.1),
 hold +14.2 ps at FF, frozen, lvs and drc pass. The record item had nothing to compare, since this run wrote
-the figures to ``runs/signoff.csv``. The ECO's own checks on the same databases (10:05 to 10:43 UTC, 6
+the figures to ``runs/signoff.csv``. The ECO's own checks on the same databases (09:28 to 09:51 UTC, 6
 threads) all pass: four-state reset on the netlists, scan shift of the twelve chains, SLVT 11.1%, idle power
 8.9% (2.995 of 33.769 mW), changed instances engine 0.58% and top 0.09%, and the IR
 sum VDD 1.558%, VSS 1.397% (the top's own VDD 0.780%, VSS 0.609%).

@@ -72,4 +72,4 @@ release_1_0_top,2026-12-21 06:55,pitaya_top,sign-off,27.9,0,14.2,6,0,2179.8,rele
 release_1_0_engine_eco,2026-12-21 07:36,pitaya_engine,sign-off 870 ps,14.0,0,13.6,,0,4757.7,release 1.0: SIGNOFF PASS pitaya_engine_eco (29 checks); 208 instances changed (0.58%)
 release_1_0_linebuf_eco,2026-12-21 07:42,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,release 1.0: SIGNOFF PASS pitaya_linebuf_eco (28 checks)
 release_1_0_top_eco,2026-12-21 08:07,pitaya_top,sign-off 870 ps,6.1,0,14.2,,0,2180.2,release 1.0: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row); own flat timing -0.25 ps (missed); make signoff failed: eco-checks
-eco_port_buffers_top,2026-12-21 10:31,pitaya_top,sign-off 870 ps,34.5,0,14.2,,0,2181.3,working build: top ECO round sizes 9 port buffers (margin 30 ps); SIGNOFF OPEN pitaya_top_eco (29 passed; ir a tool row); own flat timing +17.86 ps at 870 (was -0.25); ECO own checks PASS
+eco_port_buffers_top,2026-12-21 09:47,pitaya_top,sign-off 870 ps,34.5,0,14.2,,0,2181.3,working build: top ECO round sizes 9 port buffers (margin 30 ps); SIGNOFF OPEN pitaya_top_eco (29 passed; ir a tool row); own flat timing +17.86 ps at 870 (was -0.25); ECO own checks PASS
