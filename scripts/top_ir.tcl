@@ -54,9 +54,10 @@ foreach name {M1 M2 M7 V1} {
 # POWER
 # The top's own cells draw their workload power. A partition's current enters
 # through the vias from the M7 straps onto its M6 pins all over its area, so
-# the drop inside it is judged at its own level; here it draws nothing,
-# unless POINT_LOADS names partitions whose own power is drawn at one point,
-# as the top's sign-off run does.
+# the drop inside it is judged at its own level, and the drop in those vias
+# below; in this analysis it draws nothing, unless POINT_LOADS names
+# partitions whose own power is drawn at one point, as the top's sign-off run
+# does.
 set instances {}
 foreach inst [$block getInsts] {
     dict set instances [string map {\\ {}} [$inst getName]] $inst
@@ -87,10 +88,61 @@ if {[info exists ::env(POINT_LOADS)]} {
 }
 puts [format "top_ir: %d cells drawing %.2f mW" $drawn [expr {$power * 1e3}]]
 
+# PARTITIONS' VIAS
+# Each partition's current leaves the M7 pins through the via arrays that
+# land on its M6 supply pins all over its area. The drop in those arrays is
+# the partition's current over their conductance (cuts over a cut's
+# resistance, V6 between M6 and M7); it adds to the worst drop of the top's
+# own cells below, which bounds the two together. PARTITION_POWER gives each
+# partition's power in W by its master's name.
+set supply [require_env SUPPLY_VOLTS]
+set partition_power [require_env PARTITION_POWER]
+set cut_ohms [[$tech findLayer V6] getResistance]
+set partition_drop {VDD 0.0 VSS 0.0}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {![dict exists $partition_power $master]} {
+        puts "top_ir: FAIL no power given for partition $master ([$inst getName])"
+        exit 1
+    }
+    set amps [expr {[dict get $partition_power $master] / $supply}]
+    set box [$inst getBBox]
+    foreach name {VDD VSS} {
+        set cuts 0
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] || [set via [$shape getBlockVia]] eq "NULL"} {
+                    continue
+                }
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+                    continue
+                }
+                foreach cut [$via getBoxes] {
+                    if {[[$cut getTechLayer] getName] eq "V6"} {
+                        incr cuts
+                    }
+                }
+            }
+        }
+        if {$cuts == 0} {
+            puts "top_ir: FAIL no V6 cut of $name over [$inst getName]"
+            exit 1
+        }
+        set volts [expr {$amps * $cut_ohms / $cuts}]
+        puts [format "top_ir: %s %s %.1f mA through %d V6 cuts, %.4f mV" [$inst getName] $name \
+            [expr {$amps * 1e3}] $cuts [expr {$volts * 1e3}]]
+        dict set partition_drop $name [expr {max([dict get $partition_drop $name], $volts)}]
+    }
+}
+
 # DROP
 # Each net is fed over its pins on M7, as the specification's budget of 1%
 # for the top assumes.
-set supply [require_env SUPPLY_VOLTS]
 set limit [require_env LIMIT_PCT]
 set failed 0
 set summary [open [file join [require_env OUT_DIR] top_ir.txt] w]
@@ -113,12 +165,14 @@ foreach {net ground} {VDD 0 VSS 1} {
             set place "[lindex $fields 0] ([lindex $fields 3], [lindex $fields 4])"
         }
     }
+    set worst [expr {$worst + [dict get $partition_drop $net]}]
     set pct [expr {100.0 * $worst / $supply}]
     set verdict [expr {$pct <= $limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
         incr failed
     }
-    puts [format "top_ir: %s %s %.3f%% (%.2f mV) at %s, limit %s%%" $verdict $net $pct [expr {$worst * 1e3}] $place $limit]
+    puts [format "top_ir: %s %s %.3f%% (%.2f mV, with %.4f mV in a partition's vias) at %s, limit %s%%" \
+        $verdict $net $pct [expr {$worst * 1e3}] [expr {[dict get $partition_drop $net] * 1e3}] $place $limit]
     puts $summary [format "%s %.4f" $net $pct]
 }
 close $summary
