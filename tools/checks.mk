@@ -129,7 +129,8 @@ SIGNOFF_REPORTS ?= build/signoff
 # Sign-off's drop analysis of the top draws each partition's whole current at
 # the partition's centre. This one draws the workload power of the top's own
 # cells (from idle-power), feeds each net over its M7 pins, and leaves each
-# partition's drop to its own level.
+# partition's drop to its own level. Each partition's current through the via
+# arrays onto its pins, at the power of its sign-off run, adds to the figure.
 TOP_IR := $(CHECKS)/top_ir
 stage_def = $(if $(filter eco,$(STAGE)),$(call eco_results,$(1)),$($(1)_RESULTS))/6_final.def
 
@@ -137,9 +138,11 @@ stage_def = $(if $(filter eco,$(STAGE)),$(call eco_results,$(1)),$($(1)_RESULTS)
 top-ir:
 	@mkdir -p $(TOP_IR)
 	@rm -f $(TOP_IR)/top_ir.txt
-	@LEF_FILES="$(CELL_LEFS) $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views_routed/$(level).lef)" \
+	@partitions="$$($(PYTHON) scripts/partition_power.py \
+	    $(foreach level,$(PARTITIONS),$(level)=$(SIGNOFF_REPORTS)/$(level)$(REPORT_SUFFIX)/report.json))" || exit 1; \
+	LEF_FILES="$(CELL_LEFS) $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views_routed/$(level).lef)" \
 	RC_FILE=$(ASAP7)/setRC.tcl DEF_FILE=$(call stage_def,pitaya_top) INSTANCE_POWER_FILE=$(POWER)/top_cells.tsv \
-	SUPPLY_VOLTS=0.7 LIMIT_PCT=1 OUT_DIR=$(TOP_IR) POINT_LOADS="$(TOP_IR_POINT_LOADS)" \
+	SUPPLY_VOLTS=0.7 LIMIT_PCT=1 OUT_DIR=$(TOP_IR) POINT_LOADS="$(TOP_IR_POINT_LOADS)" PARTITION_POWER="$$partitions" \
 	$(OPENROAD) -no_splash -exit $(abspath scripts/top_ir.tcl) > $(TOP_IR)/top_ir.log 2>&1; \
 	status=$$?; grep -a "^top_ir: " $(TOP_IR)/top_ir.log || tail -20 $(TOP_IR)/top_ir.log; exit $$status
 
