@@ -96,7 +96,12 @@ The top's own drop
 ``top-ir`` (``scripts/top_ir.tcl``, OpenROAD's drop analysis) reads the routed top, gives each of the top's
 own cells its workload power, which ``idle-power`` writes (``top_cells.tsv``), feeds each net over its M7
 pins and holds the worst drop to the top's 1%. A partition's current enters through its via stacks all over
-its area, so its drop is left to its own level, where sign-off judges it. Each layer's resistance a square
+its area, so the drop inside it is left to its own level, where sign-off judges it. The drop in the via
+arrays that carry that current from the top's M7 pins onto the partition's M6 pins is the top's: each
+partition's current at the power of its own sign-off run (``scripts/partition_power.py``), over the V6 cuts
+inside its outline (6,720 for an engine, 12,096 for the line buffer, 8.2 ohm each), adds to the worst drop
+of the top's own cells, which bounds the two together. Until 2026-12-21 the check drew nothing for the
+partitions; the term adds about 0.065 mV (0.009%). Each layer's resistance a square
 is the platform's figure a micron of minimum-width wire times that width (M1 1.268, M7 0.401 ohm), and a
 cut's the platform's via figure. ``ir-sum`` adds the worst partition's sign-off drop to this figure.
 
@@ -111,6 +116,15 @@ it fails with sign-off's figure::
 
     top_ir: u_engine0 draws 36.3 mW at one point
     top_ir: FAIL VDD 1.201% (8.41 mV) at u_engine0 (87.3780, 44.0610), limit 1%
+
+The via term was seen to fail in the working build at STAGE=eco (2026-12-21): with an engine given 10 W,
+``u_engine0 VDD 14285.7 mA through 6720 V6 cuts, 17.4320 mV`` and ``FAIL VDD 3.271%``; and with no sign-off
+report of a partition the check stops (``partition_power: no sign-off report for pitaya_engine``). With the
+partitions' ECO sign-off power (engine 37.1 mW, line buffer 63.1 mW) it read::
+
+    top_ir: u_engine0 VDD 53.0 mA through 6720 V6 cuts, 0.0647 mV
+    top_ir: u_linebuf VDD 90.2 mA through 12096 V6 cuts, 0.0611 mV
+    top_ir: PASS VDD 0.790% (5.53 mV, with 0.0647 mV in a partition's vias) at FILLER_639_3288 (178.2540, 173.0700), limit 1%
 
 Four-state reset
 ----------------
