@@ -101,7 +101,8 @@ signoff: layout
 	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) STAGE=eco || echo eco-checks >> $(SIGNOFF_LEVELS_FAILED)
 	@$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_LEVELS_FAILED)
 	@if [ -s $(SIGNOFF_LEVELS_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LEVELS_FAILED))"; exit 1; fi
-	@echo "make signoff: both revisions signed off at every level, every own check passed, hand-off views built"
+	@python3 scripts/signoff_summary.py $(LEVELS) $(addsuffix _eco,$(LEVELS)) || { echo "make signoff: failed: summary"; exit 1; }
+	@echo "make signoff: no step failed; every own check passed, hand-off views built"
 
 # TIMING ECO TO 870 PS
 # The ECO rounds on the signed-off databases (make signoff first), a whole
