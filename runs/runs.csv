@@ -73,3 +73,9 @@ release_1_0_engine_eco,2026-12-21 07:36,pitaya_engine,sign-off 870 ps,14.0,0,13.
 release_1_0_linebuf_eco,2026-12-21 07:42,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,release 1.0: SIGNOFF PASS pitaya_linebuf_eco (28 checks)
 release_1_0_top_eco,2026-12-21 08:07,pitaya_top,sign-off 870 ps,6.1,0,14.2,,0,2180.2,release 1.0: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row); own flat timing -0.25 ps (missed); make signoff failed: eco-checks
 eco_port_buffers_top,2026-12-21 09:47,pitaya_top,sign-off 870 ps,34.5,0,14.2,,0,2181.3,working build: top ECO round sizes 9 port buffers (margin 30 ps); SIGNOFF OPEN pitaya_top_eco (29 passed; ir a tool row); own flat timing +17.86 ps at 870 (was -0.25); ECO own checks PASS
+release_1_1_engine,2026-12-21 11:49,pitaya_engine,sign-off,21.4,0,9.1,2,0,4753.4,release 1.1 (clean clone of c967d4b): SIGNOFF PASS (28 checks; record compared 24 of 24)
+release_1_1_linebuf,2026-12-21 11:58,pitaya_linebuf,sign-off,61.5,0,11.6,0,0,626.5,release 1.1: SIGNOFF PASS (28 checks; record 16 of 16)
+release_1_1_top,2026-12-21 13:21,pitaya_top,sign-off,27.9,0,14.2,6,0,2179.8,release 1.1: SIGNOFF OPEN (29 passed; ir a tool row; record 25 of 25); own checks PASS at 909 ps; top-ir VDD 0.756% with the partitions' via arrays; flat setup +19.36 hold +13.61
+release_1_1_engine_eco,2026-12-21 14:34,pitaya_engine,sign-off 870 ps,14.0,0,13.6,,0,4757.7,release 1.1: SIGNOFF PASS pitaya_engine_eco (29 checks; record 24 of 24); 208 instances changed (0.58%)
+release_1_1_linebuf_eco,2026-12-21 14:44,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,release 1.1: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record 16 of 16)
+release_1_1_top_eco,2026-12-21 16:00,pitaya_top,sign-off 870 ps,34.5,0,14.2,,0,2181.3,release 1.1: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); ECO own checks PASS at 870 ps: flat setup +17.86 hold +13.99; top-ir VDD 0.790%; ir-sum VDD 1.567%; make signoff exit 0
