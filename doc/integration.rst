@@ -252,8 +252,7 @@ These items are open in the block's sign-off records of release 1.1 (README, sec
   (``make top-ir``) draws the top's own cells' workload power, adds each partition's current through the
   V6 via arrays that join the top's M7 pins to the partition's M6 pins, and leaves the drop inside a
   partition to its level. It gives VDD 0.756% and VSS 0.592% at 909 ps, and 0.790% and 0.618% at 870 ps.
-  The chip's grid above the M7 pins
-  is not part of either figure.
+  The chip's grid above the M7 pins is not part of either figure.
 * The placed total over all levels is 129,380 cells, about 10% above the estimate of 118,000, at six lanes,
   the fewest accepted. Nothing is added or removed to reach a size.
 * The top's registers are clocked about 496 ps after the clk pin at SS. The chip's tree must match that
