@@ -42,7 +42,9 @@ set aim 0
 foreach branch $::clock_branches {
     set aim [expr {max($aim, [behind $branch slow])}]
 }
-set tolerance 8.0
+# A buffer goes in only where it brings the branch nearer the aim, so the
+# tolerance is half a BUFx2's delay on these short wires (22 ps at SS).
+set tolerance 11.0
 set added 0
 foreach branch $::clock_branches {
     set location [lmap value [[$block findInst $branch] getLocation] {ord::dbu_to_microns $value}]
