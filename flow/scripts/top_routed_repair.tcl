@@ -19,20 +19,59 @@ read_extracted
 set ::clock_tree_built 1
 read_sdc [file normalize [file join [file dirname [info script]] .. .. constraints $::env(DESIGN_NAME).sdc]]
 
-# Pins of every net and place and cell of every instance, before the repair
+# Pins of every net and place and cell of every instance, before a repair
 set block [ord::get_db_block]
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
-set pins_before {}
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc record_layout {} {
+    set ::pins_before {}
+    foreach net [[ord::get_db_block] getNets] {
+        dict set ::pins_before [$net getName] [net_pins $net]
+    }
+    set ::cells_before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
 }
 
+# Nets whose pins were added, removed or moved lose their wires, so that the
+# router lays them again.
+proc unroute_changed {} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set changed [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+            dict set changed $name 1
+        }
+    }
+    set count 0
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr count
+    }
+    return $count
+}
+
+record_layout
 global_route -start_incremental
 
 # CLOCK OFFSETS
@@ -70,37 +109,27 @@ repair_timing {*}$::env(ROUTED_REPAIR_ARGS)
 source [file join [file dirname [info script]] top_test_enable.tcl]
 detailed_placement
 
-# Nets whose pins were added, removed or moved lose their wires, so that the
-# router lays them again.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                dict set changed [[$iterm getNet] getName] 1
-            }
-        }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set changed $name 1
-    }
-}
-set rerouted 0
-foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
+set rerouted [unroute_changed]
 global_route -end_incremental
 puts "top_routed_repair: $rerouted nets routed again"
 detailed_route {*}$::all_args
+
+# SLEW ON THE NEW WIRES
+# The nets that the repair added or moved were sized on estimates, and one
+# new 53 um net in the channel, from a BUFx2, came out at 313 ps of slew in
+# this extraction and 342 ps in sign-off's, against the limit of 320 ps.
+# Slew is therefore repaired once more on the extracted wires, with the
+# flow's margin, which covers the difference between the two extractions.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_extracted
+record_layout
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+set rerouted [unroute_changed]
+global_route -end_incremental
+puts "top_routed_repair: $rerouted nets routed again for slew"
+if {$rerouted > 0} {
+    detailed_route {*}$::all_args
+}
