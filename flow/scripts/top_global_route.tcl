@@ -1,11 +1,10 @@
 # CLOCK OFFSETS ON THE GLOBAL ROUTES
-# The tree step set each branch's delay on placement estimates, which take
-# every clock wire as M5. The router puts the branches to the partitions on
-# M7 and much of the register tree on M2 and M3, so once routed the engines
-# were clocked about 20 ps earlier than estimated and the top's registers
-# 15 ps later, and the whole tree ran about 35 ps later than the engines'
-# own branches need. Each branch's delay chain is set again here, from the
-# arrivals on the global routes, against the latest branch without delay.
+# The tree step set each branch's delay chain on placement estimates, which
+# take every clock wire as M5. Routed, the branches to the engines run on M7
+# and came out about 10 ps earlier than estimated, and the delay that the
+# tree step gave every other branch to match them was then too long. Each
+# branch's chain is set again here, from the arrivals on the global routes,
+# against the latest branch without delay.
 set sdc_file [file normalize [file join [file dirname [info script]] .. .. constraints $::env(DESIGN_NAME).sdc]]
 set ::clock_tree_built 1
 read_sdc $sdc_file
