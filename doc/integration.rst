@@ -256,4 +256,5 @@ These items are open in the block's sign-off records of release 1.1 (README, sec
 * The placed total over all levels is 129,380 cells, about 10% above the estimate of 118,000, at six lanes,
   the fewest accepted. Nothing is added or removed to reach a size.
 * The top's registers are clocked about 496 ps after the clk pin at SS. The chip's tree must match that
-  insertion at the block's clk pin for the port budgets to hold as stated (section Port timing).
+  insertion at the block's clk pin for the port budgets to hold as stated (section Port timing). The next
+  release sets the top's clock offsets on the global routes, which gave about 475 ps in a working run.

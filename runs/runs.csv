@@ -79,3 +79,7 @@ release_1_1_top,2026-12-21 13:21,pitaya_top,sign-off,27.9,0,14.2,6,0,2179.8,rele
 release_1_1_engine_eco,2026-12-21 14:34,pitaya_engine,sign-off 870 ps,14.0,0,13.6,,0,4757.7,release 1.1: SIGNOFF PASS pitaya_engine_eco (29 checks; record 24 of 24); 208 instances changed (0.58%)
 release_1_1_linebuf_eco,2026-12-21 14:44,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,release 1.1: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record 16 of 16)
 release_1_1_top_eco,2026-12-21 16:00,pitaya_top,sign-off 870 ps,34.5,0,14.2,,0,2181.3,release 1.1: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); ECO own checks PASS at 870 ps: flat setup +17.86 hold +13.99; top-ir VDD 0.790%; ir-sum VDD 1.567%; make signoff exit 0
+offsets_trial,2026-12-21 17:53,pitaya_top,route,34.7,0,17.2,6,0,,release 1.1 top from its tree database with the clock offsets set again on the global routes (flow's final report); top registers mean 438.2 ps at SS
+offsets_first,2026-12-21 18:09,pitaya_top,route,32.8,0,17.2,6,0,,commit 6556376 from sources; sign-off electrical failed in both revisions: slew 341.5 ps at rebuffer2213/A against 320; sign-offs stopped during drc
+offsets_top,2026-12-21 20:23,pitaya_top,sign-off,29.1,0,8.5,6,0,2155.1,commit 9f38886 working run on release 1.1 partitions: SIGNOFF OPEN (29 passed; ir a tool row; record 25 of 25); clock latency 474.7 ps (release 1.1: 496.3); flat setup +17.48 hold +13.61; top-ir VDD 0.762%; ir-sum VDD 1.521%
+offsets_top_eco,2026-12-21 20:36,pitaya_top,sign-off 870 ps,18.9,0,8.5,,0,2155.7,commit 9f38886 working run: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); 9 instances changed (0.04%); flat setup +14.84 hold +13.99
