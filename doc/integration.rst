@@ -150,6 +150,16 @@ An external delay counts from the mean clock arrival at the block's port registe
 constraints' at_mean_arrival reference), not from the clk pin. The block's clock insertion is therefore not
 part of any budget. The budget holds when the chip clocks the register at the far end of a port at the same
 time as the block clocks its port registers, so the chip's tree must match the block's insertion at clk.
+In release 1.2 (sign-off of ``pitaya_top``, mean arrival from the clk pin, ps):
+
+=======  =====  =====  =====
+clock    SS     TT     FF
+=======  =====  =====  =====
+clk      460.5  351.3  289.8
+clk_reg  474.7  363.1  299.4
+=======  =====  =====  =====
+
+The raised revision has the same tree.
 Sign-off also checks that the port registers lie close to that mean. The AXI4-Lite ports count from the mean
 arrival of clk_reg at the register file. The scan ports get half of the 10 ns period in the test modes.
 
@@ -244,17 +254,14 @@ database.
 Open items
 ----------
 
-These items are open in the block's sign-off records of release 1.1 (README, section Status).
+These items are open in the block's sign-off records of release 1.2 (README, section Status).
 
 * The top's static IR drop, in both revisions. Sign-off's drop analysis draws each partition's whole
   current at the partition's centre, so its figure for the top (1.20% at 909 ps, 1.23% at 870 ps, against
   the top's 1% share) depends on how far that point lies from an M7 strap. The project's own check
   (``make top-ir``) draws the top's own cells' workload power, adds each partition's current through the
   V6 via arrays that join the top's M7 pins to the partition's M6 pins, and leaves the drop inside a
-  partition to its level. It gives VDD 0.756% and VSS 0.592% at 909 ps, and 0.790% and 0.618% at 870 ps.
+  partition to its level. It gives VDD 0.762% and VSS 0.601% at 909 ps, and 0.796% and 0.628% at 870 ps.
   The chip's grid above the M7 pins is not part of either figure.
 * The placed total over all levels is 129,380 cells, about 10% above the estimate of 118,000, at six lanes,
   the fewest accepted. Nothing is added or removed to reach a size.
-* The top's registers are clocked about 496 ps after the clk pin at SS. The chip's tree must match that
-  insertion at the block's clk pin for the port budgets to hold as stated (section Port timing). The next
-  release sets the top's clock offsets on the global routes, which gave about 475 ps in a working run.

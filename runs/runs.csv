@@ -83,3 +83,9 @@ offsets_trial,2026-12-21 17:53,pitaya_top,route,34.7,0,17.2,6,0,,release 1.1 top
 offsets_first,2026-12-21 18:09,pitaya_top,route,32.8,0,17.2,6,0,,commit 6556376 from sources; sign-off electrical failed in both revisions: slew 341.5 ps at rebuffer2213/A against 320; sign-offs stopped during drc
 offsets_top,2026-12-21 20:23,pitaya_top,sign-off,29.1,0,8.5,6,0,2155.1,commit 9f38886 working run on release 1.1 partitions: SIGNOFF OPEN (29 passed; ir a tool row; record 25 of 25); clock latency 474.7 ps (release 1.1: 496.3); flat setup +17.48 hold +13.61; top-ir VDD 0.762%; ir-sum VDD 1.521%
 offsets_top_eco,2026-12-21 20:36,pitaya_top,sign-off 870 ps,18.9,0,8.5,,0,2155.7,commit 9f38886 working run: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); 9 instances changed (0.04%); flat setup +14.84 hold +13.99
+release_1_2_engine,2026-12-21 22:43,pitaya_engine,sign-off,21.4,0,9.1,2,0,4753.4,release 1.2 (clean clone of 2cbb87a): SIGNOFF PASS (28 checks; record 24 of 24)
+release_1_2_linebuf,2026-12-21 22:53,pitaya_linebuf,sign-off,61.5,0,11.6,0,0,626.5,release 1.2: SIGNOFF PASS (28 checks; record 16 of 16)
+release_1_2_top,2026-12-21 23:56,pitaya_top,sign-off,29.1,0,8.5,6,0,2155.1,release 1.2: SIGNOFF OPEN (29 passed; ir a tool row; record 25 of 25); clock latency 474.7 ps skew 41.7 ps at SS; own checks PASS at 909 ps; top-ir VDD 0.762%; flat setup +17.48 hold +13.61
+release_1_2_engine_eco,2026-12-22 00:51,pitaya_engine,sign-off 870 ps,14.0,0,13.6,,0,4757.7,release 1.2: SIGNOFF PASS pitaya_engine_eco (29 checks; record 24 of 24); 208 instances changed (0.58%)
+release_1_2_linebuf_eco,2026-12-22 00:57,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,release 1.2: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record 16 of 16)
+release_1_2_top_eco,2026-12-22 01:42,pitaya_top,sign-off 870 ps,18.9,0,8.5,,0,2155.7,release 1.2: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); ECO own checks PASS at 870 ps: flat setup +14.84 hold +13.99; top-ir VDD 0.796%; ir-sum VDD 1.573%; 9 instances changed (0.04%); make signoff exit 0

@@ -203,4 +203,5 @@ Weaknesses
   plus the spread of the register tree.
 - These figures come from a working run, not from a ``make signoff`` in a clean clone: the partitions and
   their sign-off reports were taken from release 1.1, whose inputs are unchanged, and the top and its ECO
-  were built from commit ``9f38886``. The next release run replaces them.
+  were built from commit ``9f38886``. Release 1.2 (commit ``2cbb87a``, run record "Release 1.2"), a
+  ``make signoff`` in a clean clone, gave the same sign-off and own-check figures for both tops.
