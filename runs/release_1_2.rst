@@ -25,6 +25,13 @@ are in ``runs/signoff_LEVEL.txt`` (release 1.1's are in the repository at commit
 record check of each run compared its figures with ``runs/signoff.csv`` (16 to 25 figures a level, every
 one within 2% and PASS at all six).
 
+After the run, sign-off renewed the top's moved figures in ``runs/signoff.csv`` from this run's databases:
+``signoff run signoff/pitaya_top.toml --only slack,routing --record`` and the same for ``pitaya_top_eco``
+(02:27 to 02:35 UTC, 8 threads, each with its own output folder) wrote setup and hold slack and wire length,
+the same to the digit as the whole runs. The top's ``cell_area_um2`` and ``power_mw`` rows keep their
+earlier record (2,179.8 um2 and 214.3 mW, within 2% of this run's 2,155.1 um2 and 213.0 mW): a partial
+run with ``power`` read 214.26 mW where the whole run read 212.97 mW, so it was not recorded.
+
 A clean clone of the same commit also ran CI (``.ci/run``, 4 threads, an empty HOME, ``env -i`` with only
 PATH) beside it, from 22:47 to 23:11 UTC, and passed.
 

@@ -86,14 +86,14 @@ pitaya_top,core_area_um2,103955
 pitaya_top,die_area_um2,104663
 pitaya_top,excepted_endpoints,18
 pitaya_top,exceptions,6
-pitaya_top,hold_slack_ns,0.014224
+pitaya_top,hold_slack_ns,0.008485
 pitaya_top,max_delays_ns,10.909
 pitaya_top,period_ns,0.909
 pitaya_top,power_mw,214.289
-pitaya_top,setup_slack_ns,0.027917
+pitaya_top,setup_slack_ns,0.029101
 pitaya_top,synth_cells,10320
 pitaya_top,timed_endpoints,25263
-pitaya_top,wire_length_um,276762
+pitaya_top,wire_length_um,277227
 pitaya_top_eco,bench_chroma_per_cycle_predicting,5.988
 pitaya_top_eco,bench_chroma_per_cycle_unit,3.952
 pitaya_top_eco,bench_cycles,21295
@@ -109,11 +109,11 @@ pitaya_top_eco,core_area_um2,103955
 pitaya_top_eco,die_area_um2,104663
 pitaya_top_eco,excepted_endpoints,18
 pitaya_top_eco,exceptions,6
-pitaya_top_eco,hold_slack_ns,0.014225
+pitaya_top_eco,hold_slack_ns,0.008485
 pitaya_top_eco,max_delays_ns,10.87
 pitaya_top_eco,period_ns,0.87
 pitaya_top_eco,power_mw,218.014
-pitaya_top_eco,setup_slack_ns,0.034507
+pitaya_top_eco,setup_slack_ns,0.018912
 pitaya_top_eco,synth_cells,10320
 pitaya_top_eco,timed_endpoints,25263
-pitaya_top_eco,wire_length_um,276687
+pitaya_top_eco,wire_length_um,277228
