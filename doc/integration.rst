@@ -263,5 +263,7 @@ These items are open in the block's sign-off records of release 1.2 (README, sec
   V6 via arrays that join the top's M7 pins to the partition's M6 pins, and leaves the drop inside a
   partition to its level. It gives VDD 0.762% and VSS 0.601% at 909 ps, and 0.796% and 0.628% at 870 ps.
   The chip's grid above the M7 pins is not part of either figure.
-* The placed total over all levels is 129,380 cells, about 10% above the estimate of 118,000, at six lanes,
-  the fewest accepted. Nothing is added or removed to reach a size.
+* The placed total over all levels is 153,592 cells at 909 ps and 153,756 at 870 ps (sign-off's placed
+  cells of release 1.2), 30% above the estimate of 118,000, at six lanes, the fewest accepted. Nothing is
+  added or removed to reach a size. The specification gives the sizes of each level (section Levels and
+  units).

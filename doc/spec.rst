@@ -66,65 +66,97 @@ measure is checked by a script of our own, named in the last column.
        macro at 2 mW (estimates)
      - sign-off power grid at each level, IR sum script
    * - Size
-     - about 118,000 placed cells and 40 SRAMs
-     - first synthesis, run table
+     - 153,592 placed cells at six lanes as measured (estimate about 118,000), and 40 SRAMs
+     - sign-off's placed cells at each level, summed in section Levels and units
 
 Levels and units
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 15 17 12 9 35
+   :widths: 14 16 22 48
 
    * - Level
      - Module
      - Instances
-     - Cells after synthesis (registers)
-     - Placed cells
      - Macros and units
    * - top
      - pitaya_top
      - 1
-     - 10,360 (2,895)
-     - 16,083
      - u_dispatch, u_tracker, u_merge, u_regs, u_divider, u_cg_reg, u_cg_engine0 to u_cg_engine3, u_cg_linebuf,
        u_sync_rst, u_sync_reg_rst, u_strip, u_channel
    * - engine
      - pitaya_engine
      - u_engine0 to u_engine3
-     - 28,389 (5,301) each
-     - 31,166 each
      - 4 fakeram7_128x64, 4 fakeregfile_64x64. u_ctrl, u_nbr, u_ref, u_ds, u_model, u_pred
    * - line buffer
      - pitaya_linebuf
      - u_linebuf
-     - 2,835 (450)
-     - 3,639
      - 8 fakeram_256x128 (u_bank0 to u_bank7), bank select, rotate, request pipeline
-   * - total
-     -
-     - four engines, line buffer, top
-     - 126,751
-     - 144,386
-     - 40 SRAMs
 
 The engine is hardened once and placed four times. Each level has its own sign-off configuration named after
-its module.
+its module. The block holds 40 SRAMs, 32 in the engines and 8 in the line buffer.
 
-The counts in the table are measured at six lanes, and they replace the planned sizes. They come from the
-synthesis and global placement of the working tree of 2026-12-20 17:47 UTC (run record Top timing by RTL
-changes, and its rows in the run table). Placed counts leave out taps and macros, and the top's own count
-includes its port buffers and the buffers of timing-driven placement. The requirements estimated 22,000 cells
-for an engine, 20,000 for the line buffer and 10,000 for the top, about 118,000 placed in all. The engine
-came out 1.3 times its estimate, mostly in engine_ctrl, ref_builder and luma_downsample. The line buffer makes
-one access a cycle through one bank select and one rotate, so it needs far less logic than estimated, and its
+The sizes are measured at six lanes and replace the planned ones. They are sign-off's figures from release
+1.2 (commit ``2cbb87a``, run record Release 1.2), in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 20 20
+
+   * - Level
+     - Estimate
+     - Logic cells (registers)
+     - Placed cells, 909 ps
+     - Placed cells, 870 ps
+   * - engine, each of four
+     - 22,000
+     - 29,060 (5,301)
+     - 33,343
+     - 33,384
+   * - line buffer
+     - 20,000
+     - 2,824 (450)
+     - 4,939
+     - 4,939
+   * - top, own cells
+     - 10,000
+     - 10,316 (2,895)
+     - 15,281
+     - 15,281
+   * - whole design
+     - about 118,000
+     - 129,380
+     - 153,592
+     - 153,756
+
+The two counts are taken at different points of the flow.
+
+- Logic cells (sign-off's ``logic_cells``) are the standard cells of the synthesised netlist, before scan
+  and layout, with buffers and tie cells left out. The whole-design figure is sign-off's
+  ``all_levels_cells`` at the top, which adds each partition's count once for each of its instances.
+- Placed cells (sign-off's ``placed_cells``) are every standard cell of the routed database: logic and scan
+  flops, the clock tree, hold and timing repair buffers, port buffers and tie cells. Taps, fill and decap
+  cells are not counted. The whole-design figure is four engines, the line buffer and the top added up,
+  and the SLVT share script prints the same total.
+
+Neither count includes macros, and the top's figures leave out the cells inside its partitions. The layout
+adds 4,283 cells to an engine, 2,115 to the line buffer and 4,965 to the top, most of them hold, repair and
+port buffers. The ECO to 870 ps adds 41 cells to each engine, and the logic count, which is taken from the
+synthesised netlist, stays the same.
+
+The requirements estimated 22,000 cells for an engine, 20,000 for the line buffer and 10,000 for the top,
+about 118,000 placed cells in all. The placed total is 30% above that estimate. The engine's logic came out
+1.3 times its estimate, mostly in engine_ctrl, ref_builder and luma_downsample. The line buffer makes one
+access a cycle through one bank select and one rotate, so it needs far less logic than estimated, and its
 eight SRAMs set its size.
 
 CCLM_LANES (even, 6 to 12) is the size parameter, chosen after the first synthesis so that the placed total
-comes nearest 118,000. No logic is added to reach a size. In the lane trial of the first synthesis (run record
-First synthesis) every accepted lane count overshoots, from an estimated 145,614 placed cells at six lanes to
-158,037 at twelve, with 150,390 measured at eight. CCLM_LANES is therefore 6. Placed at six lanes, the block
-comes to 144,386 cells, 22% above the estimate.
+comes nearest 118,000. No logic is added or removed to reach a size. In the lane trial (run record First
+synthesis) every accepted lane count overshoots. Global placement at eight lanes gave 150,390 cells, and the
+estimates for the other counts ran from 145,614 at six lanes to 158,037 at twelve. CCLM_LANES is therefore
+6. These trial counts were taken after global placement, before the clock tree and hold repair, so they are
+lower than routed counts of the same netlist.
 
 Every SRAM sits behind a wrapper (pitaya_sram_128x64, pitaya_rf_64x64, pitaya_sram_256x128) with a simulation
 model of our own, because the kit's models are empty or have other ports. Clock gates sit behind

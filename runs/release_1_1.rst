@@ -155,5 +155,6 @@ Not signed off
 
 - ``pitaya_top`` and ``pitaya_top_eco``: SIGNOFF OPEN on ``ir`` alone, a ``tool:`` row; the own check
   ``top-ir`` stands in.
-- The placed total, 129,380 cells against the estimate of about 118,000 (``signoff/pending``,
-  ``placed_cells``).
+- The size against the estimate of about 118,000 (``signoff/pending``, ``placed_cells``). This record
+  first gave 129,380 as the placed total, but that figure is sign-off's logic count over all levels
+  (``all_levels_cells``). Sign-off's placed cells of this run add up to 153,871.

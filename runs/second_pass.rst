@@ -155,7 +155,7 @@ Whole sign-off runs, one at a time, each with ``--record`` (excerpts in ``runs/s
      - +0.6
      - 0.72%
      - 213.2
-     - 15,742 (129,438 over all levels)
+     - 15,742 (all levels: 129,438 logic cells)
      - 34 min, 23:53
 
 Every level passes DRC (no marker beyond the stock block's), LVS, equivalence with its synthesised netlist and

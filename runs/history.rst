@@ -1,0 +1,102 @@
+Release history
+===============
+
+A release is one ``make signoff`` in a clean clone of its commit, with an empty build folder, at 8
+threads. It builds every level of both revisions to GDS, signs off all six configurations one at a time,
+runs the own checks at 909 and 870 ps and builds the hand-off views. Each release has a run record with
+its figures. This page keeps what changed from one release to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 26 32 24
+
+   * - release
+     - commit
+     - ``make signoff`` (UTC)
+     - result
+     - run record
+   * - 1.0
+     - ``7b92554``
+     - 2026-12-21, 05:53 to 08:31
+     - partitions PASS in both revisions, top OPEN (``ir``). Flat timing at 870 ps missed by 0.25 ps on
+       ``ref3_ready``, so ``eco-checks`` failed.
+     - Release 1.0
+   * - 1.1
+     - ``c967d4b``
+     - 2026-12-21, 11:13 to 16:50
+     - partitions PASS, top OPEN (``ir``), every own check passed
+     - Release 1.1
+   * - 1.2
+     - ``2cbb87a``
+     - 2026-12-21 22:11 to 2026-12-22 02:17
+     - partitions PASS, top OPEN (``ir``), every own check passed
+     - Release 1.2
+
+Changes
+-------
+
+Before release 1.0 the floorplan was derived again for six lanes (run record "Closure at the outline"),
+and the ECO to 870 ps was made again on the new databases (run record "ECO to 870 ps").
+
+Release 1.1 changed the ECO round, which now sizes the buffers of input ports with little setup slack.
+Flat timing at 870 ps went from -0.25 ps to +17.86 ps. The top's own drop check now counts each
+partition's current through its via arrays.
+
+Release 1.2 sets the top's clock offsets again on the global routes and changes the top's repair after
+routing (run record "Top clock offsets on the global routes"). The last line of ``make signoff`` now names
+each configuration's verdict. The partitions are built from the same inputs as in release 1.1 and give
+the same figures. At the top:
+
+- The clock insertion of its own registers at SS, 496.3 ps in release 1.1 against the specification's
+  480 ps aim, is 474.7 ps, which closes that item. Skew went from 37 ps to 41.7 ps.
+- The worst hold fell from +14.2 ps to +8.5 ps (``s_axil_awaddr`` into the register block in shift mode at
+  FF).
+- At 870 ps the setup on ``chr2_ready`` fell from +46.6 ps to +18.9 ps.
+
+The top's ``ir`` item stayed open in every release. Sign-off 1.6d, tried again on each release's
+databases, read the same 8.42 mV at ``u_engine0``.
+
+Size figures
+------------
+
+Up to release 1.2 the README and the pending list gave sign-off's ``all_levels_cells``, a count of the
+synthesised logic, as the placed total. They gave 129,438 from the release run of ``2866c94``, and from
+release 1.1 on 129,380, the figure of releases 1.0 to 1.2. Sign-off's ``placed_cells``, added up over every
+instance, come to 153,871 at 909 ps and 154,041 at 870 ps in release 1.1 (the top 15,560 and 15,566), and
+to 153,592 and 153,756 in release 1.2 (the top 15,281 in both). These were read from the reports of the two
+release runs. Release 1.0's reports were not read again. The sizes now stand in the specification, section
+Levels and units.
+
+CI on clean clones
+------------------
+
+``.ci/run`` ran with an empty HOME in a clean clone of each of these commits, and passed every time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - commit
+     - UTC
+     - threads
+     - note
+   * - ``49ad7a8``
+     - 2026-12-21, 18 minutes
+     -
+     - release 1.0's records
+   * - ``c967d4b``
+     - 2026-12-21, 11:24 to 11:46
+     - 4
+     - beside the release 1.1 run
+   * - ``8172cfe``
+     - 2026-12-21, 21:28 to 21:48
+     - 4
+     - the top's clock offsets on the global routes
+   * - ``2cbb87a``
+     - 2026-12-21, 22:47 to 23:11
+     - 4
+     - beside the release 1.2 run
+   * - ``92a2cb3``
+     - 2026-12-22, 02:35 to 02:53
+     - 4
+     - release 1.2's records
