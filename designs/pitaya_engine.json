@@ -60,7 +60,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=gating",
-      "+test=registers"
+      "+test=registers",
+      "+test=small422",
+      "+test=wide"
     ],
     "instance": "dut.u_engine0"
   },

@@ -67,7 +67,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=gating",
-      "+test=registers"
+      "+test=registers",
+      "+test=small422",
+      "+test=wide"
     ]
   },
   "spec": "doc/spec.rst",

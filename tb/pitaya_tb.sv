@@ -7,9 +7,9 @@ module pitaya_tb;
   // SIZES
   localparam int ENGINES = 4;
   localparam int CHR_WIDTH = 10 * CCLM_LANES;
-  localparam int REC_DEPTH = 65536;
+  localparam int REC_DEPTH = 262144;
   localparam int REF_DEPTH = 16384;
-  localparam int CHR_DEPTH = 16384;
+  localparam int CHR_DEPTH = 131072;
   localparam int BLOCK_DEPTH = 8192;
   localparam int COMMAND_DEPTH = 16384;
   localparam int PICTURE_DEPTH = 64;
@@ -1356,6 +1356,27 @@ module pitaya_tb;
     check_counters();
   endtask
 
+  // The full-width case is longer than the default watchdog allows.
+  task automatic run_wide();
+    if (!$test$plusargs("cycles="))
+      cycle_limit = 1200000;
+    eager = 4'b1010;
+    set_stalls(REF_PORT, 4, 5, 3);
+    set_stalls(CHR_PORT, 4, 5, 3);
+    set_stalls(REC_PORT, 4, 5, 3);
+    set_stalls(CMD_PORT, 1, 5, 3);
+    run_case("wide");
+  endtask
+
+  task automatic run_small422();
+    eager = 4'b0101;
+    set_stalls(REF_PORT, 4, 10, 6);
+    set_stalls(CHR_PORT, 4, 10, 20);
+    set_stalls(REC_PORT, 4, 5, 4);
+    set_stalls(CMD_PORT, 1, 10, 3);
+    run_case("small422");
+  endtask
+
   task automatic run_pictures();
     int trailing;
     eager = 4'b1111;
@@ -1739,6 +1760,8 @@ module pitaya_tb;
       "edges":      run_edges();
       "boundary":   run_boundary();
       "pictures":   run_pictures();
+      "wide":       run_wide();
+      "small422":   run_small422();
       "core_reset": run_core_reset();
       "reg_reset":  run_reg_reset();
       "gating":     run_gating();

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import concurrent.futures
 import math
 import os
 import random
@@ -242,6 +243,28 @@ def case_errors():
             PicturePlan(model.CHROMA_420, 0, 1, 1, [4], cclm_share=1.0, filter_share=0.5)]
 
 
+def full_width_codes(height, small):
+    """64x64 CTUs, with the smaller block sizes at the given (row, column, size code) places."""
+    codes = [4] * (model.MAX_WIDTH_CTUS * height)
+    for row, column, code in small:
+        codes[row * model.MAX_WIDTH_CTUS + column] = code
+    return codes
+
+
+def case_wide():
+    return [PicturePlan(model.CHROMA_420, 0, model.MAX_WIDTH_CTUS, 3,
+                        full_width_codes(3, [(0, 59, 2), (1, 30, 2), (1, 59, 3), (2, 44, 3), (2, 58, 2)]),
+                        cclm_share=0.5, filter_share=0.6, flat_ctus=[(1, 45)]),
+            PicturePlan(model.CHROMA_420, 1, 1, 3, [4], cclm_share=0.5, filter_share=0.5),
+            PicturePlan(model.CHROMA_422, 0, model.MAX_WIDTH_CTUS, 3,
+                        full_width_codes(3, [(0, 59, 3), (1, 15, 2), (1, 59, 1), (2, 31, 3), (2, 59, 2)]),
+                        cclm_share=0.4, filter_share=0.6)]
+
+
+def case_small422():
+    return [PicturePlan(model.CHROMA_422, 0, 3, 2, [0, 1, 4, 4, 0, 2], cclm_share=1.0, filter_share=0.5)]
+
+
 def errors_extra_commands(commands):
     """NOP and reserved opcodes around the pictures; the first PICTURE has width 0 and no CTU."""
     second_picture = [position for position, word in enumerate(commands)
@@ -259,6 +282,8 @@ CASES = {
     "rows": (case_rows, None),
     "boundary": (case_boundary, None),
     "errors": (case_errors, errors_extra_commands),
+    "wide": (case_wide, None),
+    "small422": (case_small422, None),
 }
 
 
@@ -440,16 +465,22 @@ def main():
                         help="CCLM_LANES of the chr files (default: rtl/pitaya_params.vh)")
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
+    parser.add_argument("--jobs", type=int, default=4, help="cases built side by side (default: 4)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing them")
     arguments = parser.parse_args()
 
     names = arguments.cases or list(CASES)
-    stale_cases = set()
     for name in names:
         if name not in CASES:
             parser.error("unknown case %s (known: %s)" % (name, ", ".join(CASES)))
-        files, counts = case_files(name, arguments.seed, arguments.lanes)
+
+    # The full-width case takes most of the time, so cases are built side by side.
+    with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
+        built = list(pool.map(case_files, names, [arguments.seed] * len(names), [arguments.lanes] * len(names)))
+
+    stale_cases = set()
+    for name, (files, counts) in zip(names, built):
         folder = os.path.join(arguments.out, name)
         if arguments.check:
             for file_name, text in sorted(files.items()):
@@ -464,7 +495,7 @@ def main():
                 with open(os.path.join(folder, file_name), "w") as handle:
                     handle.write(text)
         size = sum(len(text) for text in files.values())
-        print("%-9s %7d bytes  %s" % (name, size, " ".join("%s %d" % item for item in counts.items())))
+        print("%-9s %8d bytes  %s" % (name, size, " ".join("%s %d" % item for item in counts.items())))
     if arguments.check:
         print("%d passed, %d failed" % (len(names) - len(stale_cases), len(stale_cases)))
     return 1 if stale_cases else 0
