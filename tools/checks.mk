@@ -221,6 +221,33 @@ eco-share:
 	@$(PYTHON) scripts/eco_share.py --limit $(ECO_SHARE_LIMIT) \
 	    $(foreach level,$(ECO_PARTITIONS) pitaya_top,--level $(level)=$($(level)_RESULTS)/6_final.def:$(call eco_results,$(level))/6_final.def)
 
+# BENCH RUNS ON THE LINKED NETLISTS
+# The full-width and 4:2:2 4x4 runs with every level's netlist of STAGE linked
+# together, at the stage's clock. Sign-off's gate-level runs take one level's
+# netlist at a time, with the other levels in RTL. Registers start from random
+# values, and each run checks the reset from power-up.
+NETLIST_RUNS := wide small422
+BENCH_NETLIST := $(CHECKS)/bench_netlist
+
+.PHONY: bench-netlist bench-netlist-files
+bench-netlist-files:
+	@mkdir -p $(BENCH_NETLIST)
+	@$(PYTHON) scripts/sim_files.py $(foreach netlist,$(NETLISTS),--netlist $(netlist)) --include rtl \
+	    --kit-models $(KIT_MODELS) --output $(BENCH_NETLIST)/$(STAGE).f
+
+# $(call NETLIST_RUN_RULE,RUN)
+define NETLIST_RUN_RULE
+.PHONY: bench-netlist-$(1)
+bench-netlist-$(1): bench-netlist-files
+	@rm -f $(BENCH_NETLIST)/$$(STAGE)_$(1).log
+	@$$(POPPY) sim -f $(BENCH_NETLIST)/$$(STAGE).f tb/pitaya_tb.sv --top pitaya_tb -nospecify -initreg random:1 \
+	    --threads $$(THREADS) +test=$(1) +period_ns=$$(POWER_PERIOD_NS) > $(BENCH_NETLIST)/$$(STAGE)_$(1).log 2>&1; \
+	$$(call verdict,$(BENCH_NETLIST)/$$(STAGE)_$(1).log,^(ERROR|BENCH|case |FIGURE cycles),BENCH PASS)
+endef
+$(foreach run,$(NETLIST_RUNS),$(eval $(call NETLIST_RUN_RULE,$(run))))
+
+bench-netlist: $(addprefix bench-netlist-,$(NETLIST_RUNS))
+
 # ALL OWN CHECKS
 .PHONY: own-checks
-own-checks: floorplan-routed reset-x reset-x-netlist scan-shift slvt-share flat-timing idle-power ir-sum
+own-checks: floorplan-routed reset-x reset-x-netlist scan-shift slvt-share flat-timing idle-power ir-sum bench-netlist
