@@ -109,7 +109,7 @@ signoff: layout
 # sign-off of each level's ECO configuration, and the own checks on the ECO
 # databases at the raised clock. The ECO configurations are generated from
 # the signed-off ones.
-ECO_CHECKS := reset-x-netlist scan-shift slvt-share flat-timing idle-power ir-sum eco-share
+ECO_CHECKS := reset-x-netlist scan-shift slvt-share flat-timing idle-power ir-sum eco-share bench-netlist
 
 .PHONY: eco eco-configs eco-configs-check
 eco-configs:
