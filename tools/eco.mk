@@ -24,9 +24,16 @@ eco_start = mkdir -p $($(1)_RESULTS:/base=/eco) && \
     cp $($(1)_RESULTS)/6_final.odb $($(1)_RESULTS:/base=/eco)/eco_start.odb && \
     cp $($(1)_RESULTS)/6_1_fill.sdc $($(1)_RESULTS:/base=/eco)/eco_start.sdc
 
+# The round's wires come from openroad's extractor, which sign-off runs too:
+# laypnr's own extraction read the top's clock trunk faster (eco/extract.tcl).
+ECO_EXTRACTOR ?= $(OPENROAD)
+
+# The round times func as sign-off does, with scan_en held at 0. Left free,
+# as in the layout flow, it added scan_en and the shift paths to func, which
+# sign-off times in shift mode alone.
 # $(call eco_flow,LEVEL,MORE SETTINGS)
 eco_flow = CLK_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1)_eco.sdc) ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN_$(1)),$(ECO_SETUP_MARGIN)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-    ECO_PORT_MARGIN=$(ECO_PORT_MARGIN_$(1)) $($(1)_FLOW) FLOW_VARIANT=eco $(2)
+    ECO_PORT_MARGIN=$(ECO_PORT_MARGIN_$(1)) ECO_EXTRACTOR=$(ECO_EXTRACTOR) $($(1)_FLOW) FLOW_VARIANT=eco FLOW_SCAN_FREE=0 $(2)
 
 define ECO_RULE
 .PHONY: eco-$(1)
