@@ -322,6 +322,165 @@ threads) all pass: four-state reset on the netlists, scan shift of the twelve ch
 8.9% (2.995 of 33.769 mW), changed instances engine 0.58% and top 0.09%, and the IR
 sum VDD 1.558%, VSS 1.397% (the top's own VDD 0.780%, VSS 0.609%).
 
+The round's timer against sign-off
+----------------------------------
+
+In release 1.2 the top's round ended at +29.0 ps setup and +17.2 ps hold in func, while sign-off read
++18.9 ps on ``chr2_ready`` (run record "Release 1.2", Weaknesses). The two were set side by side on the
+release's ECO database of the top: a session of the round's timer, set up exactly as ``eco/timing_round.tcl``
+sets it (working build, 2026-12-22 06:27 UTC), gave the logged +29.0 / +17.2 ps again and read
+``chr2_ready`` at +30.1 ps, against sign-off's run of the release (00:57 to 01:42 UTC, its ``timing/func``
+folder). The data path is the same in both to 0.1 ps: the port, 392 ps from the reference register, and
+the RVT ``BUFx2`` port buffer ``input85``, 53.7 ps into 8.8 fF. Derates, uncertainty (26.1 ps), library
+setup (144.6 ps) and every port delay as read are the same too. The clocks differ:
+
+.. list-table:: ``chr2_ready`` into ``u_engine2/chr_ready``, setup at SS, ps
+   :header-rows: 1
+
+   * - 
+     - round's timer
+     - sign-off
+   * - reference register of the port delays
+     - ``u_strip.enable_copy[3]``
+     - ``u_channel.req_data_q[99]``
+   * - its clock arrival, late
+     - 470.8
+     - 493.9
+   * - mean arrival of ``clk`` at the top's registers
+     - 443.7
+     - 460.5
+   * - arrival at ``u_engine2/clk``, early
+     - 250.3
+     - 262.1
+   * - slack
+     - +30.1
+     - +18.9
+
+Three causes account for the gap, largest first:
+
+- **Parasitics.** The round extracted its wires with the router's own extractor, and sign-off extracts
+  them with OpenROAD's from the DEF, with the platform's rules and via resistances. The two agree on the
+  total capacitance within 4%, but on the top's clock trunk, which runs on M7 over the partitions, the
+  router's extraction gave 10 to 16% less coupling capacitance and 19 to 25% less wire delay
+  (``clock_trunk_repeater4606`` to ``clock_root4607``: 15.0 against 19.9 ps). The tree reached the top's
+  registers 17 ps early, and since the port budgets count from there, the reference moved 23 ps early
+  against 12 ps at the engine's clock pin. Sign-off's SPEF alone, read into the round's timer, brought
+  ``chr2_ready`` to +17.3 ps and the mean arrival to 460.6 ps.
+- **The reference register.** Sign-off times each corner in a session of its own, and the SDC helper takes
+  the register nearest that corner's mean. The round loads the slow and the fast corner together, and the
+  helper then takes one register for both (``u_channel.responses[3].data[5]``, 2.2 ps off each mean). The
+  inputs read 1.7 ps worse in setup at SS and 2.0 ps better in hold at SS. The slow corner's own register
+  would have been 12.4 ps off at the fast corner, so one register cannot serve both.
+- **scan_en.** The round ran with the layout flow's setting that leaves ``scan_en`` free in func, so that
+  the base flow repairs hold on the shift paths. Sign-off holds it at 0 in func. The round's worst
+  ``clk_reg`` setup path was therefore ``scan_en`` into ``u_regs.write_height[6]`` (+160.2 ps, where
+  sign-off reads +175.0 ps on ``s_axil_wready``), and its worst hold a shift path into
+  ``u_merge.picture_count[13]/SI``.
+
+The fix changes the round's timer only. Its margins (15 ps setup, 30 ps at the top's ports, 5 ps hold) are
+as before:
+
+- The round writes a DEF of its database at both of its extractions and extracts it with OpenROAD
+  (``eco/extract.tcl``, the open extractor set in ``ECO_EXTRACTOR`` in ``tools/eco.mk``). On the release
+  database its SPEF equals sign-off's ``parasitics/SS.spef`` but for the date line.
+- Before each step the round moves the port delays to the register nearest the mean of the corner that the
+  step times (``use_reference``): the slow corner for setup reports, port buffers and setup repair, the
+  fast one for hold repair and hold reports. The constraints are read back as they are before the database
+  is written.
+- ``tools/eco.mk`` runs the round, and the flow's final report after it, with ``FLOW_SCAN_FREE=0``, as the
+  hand-off constraints already are.
+
+Per path group in func, setup at SS and hold at FF, in ps. "Before" is release 1.2: the round's figures
+from the timer session above, sign-off from its ECO run. "After" is the new round on the same start
+(working build, round 2026-12-22 06:38 to 06:39 UTC) and a whole sign-off of its database (``signoff run
+signoff/pitaya_top_eco.toml --out build/signoff/eco15_top_eco``, 06:44 to 07:53 UTC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - group
+     - round before
+     - sign-off before
+     - round after
+     - sign-off after
+   * - ``clk`` setup
+     - +29.0, ``u_channel.req_valid_q`` to ``u_linebuf/req_valid`` (``chr2_ready`` +30.1)
+     - +18.9, ``chr2_ready`` to ``u_engine2/chr_ready``
+     - +36.3, ``u_channel.req_valid_q`` to ``u_linebuf/req_valid``
+     - +36.2, the same path
+   * - ``clk_reg`` setup
+     - +160.2, ``scan_en`` to ``u_regs.write_height[6]``
+     - +175.0, ``u_regs.domain_rst_n`` to ``s_axil_wready``
+     - +169.9, the same path as sign-off
+     - +175.0, the same path
+   * - resets (``set_max_delay``)
+     - +741.8, ``rst_n`` to ``u_strip.u_sync_rst.first_stage``
+     - +745.9, the same path
+     - +746.0, the same path
+     - +745.9, the same path
+   * - ``clk`` hold
+     - +17.2, ``u_merge.picture_count[15]`` to ``u_merge.picture_count[13]/SI``
+     - +16.3, ``u_dispatch.main_fields[3]`` to ``u_dispatch.main_fields[4]/SI``
+     - +16.3, the same path as sign-off
+     - +16.3, the same path
+   * - ``clk_reg`` hold
+     - +18.4, ``u_regs.rdata_q[30]`` to ``u_regs.rdata_q[4]``
+     - +16.0, ``u_merge.block_count[0][2]`` to ``u_regs.rdata_q[2]``
+     - +18.1, ``u_regs.write_strobe[2]`` to ``u_regs.write_strobe[1]/SI``
+     - +18.1, the same path
+
+Hold at SS agrees as well (``chr0_ready`` into ``u_engine0``: +31.7 in the round, +31.8 in sign-off). Every
+endpoint of the new database was compared too. Those within 60 ps of the limit in sign-off read within
+0.7 ps in setup at SS and in hold at SS. In hold at FF, 1,123 of the 5,420 read worse by more than 0.2 ps,
+up to 9.6 ps, and the AXI4-Lite inputs 32 ps worse. The causes are below. None of them touches a group's
+worst path but ``clk_reg`` setup, and every one makes the round pessimistic near a limit.
+
+What could not be removed:
+
+- ``clk_reg`` setup stays 5.1 ps pessimistic. The port delays of the AXI4-Lite ports count from a register
+  of the generated clock ``clk_reg``, and there the router's timer and sign-off's OpenSTA differ. For the
+  outputs, OpenSTA takes the late delays of the reference register's clock after the divider gate and gives
+  52.5 ps of reconvergence credit, where the router takes early delays and 60.4 ps. For the inputs, OpenSTA
+  credits the clock path that the reference register shares with the capturing one (52.5 ps at SS), and
+  the router does not: it reads the AXI4-Lite inputs 52 to 59 ps worse at SS and 32 to 40 ps worse at FF.
+  Neither can be set in the round. Both err on the safe side, on ports that keep 50 ps or more in
+  sign-off.
+- The router times the inputs of a gate that carry one signal as switching together, and sign-off one by
+  one. That reads some paths up to 16 ps worse in setup at SS and 11 ps worse in hold at FF, none of them
+  a group's worst. A setting of the router takes this out (every other endpoint then within 0.5 ps); it
+  belongs with the router's settings in ``tools/`` and is not changed here. In a trial round with it
+  (not kept), the hold repair added 31 buffers in place of 51.
+- At the fast corner the router leaves out the A-to-Y arcs of the RVT ``XOR2x1``, ``XOR2x2`` and
+  ``XNOR2x2`` of the fast library, which sign-off times. Paths through them read up to 9.6 ps better in
+  setup at FF (the ``u_merge`` counters, at 440 ps of slack) and up to 1.8 ps better in hold at FF, none
+  near a limit.
+- The flow's final report after the round (``final_timing``) still reads the router's own extraction and
+  the shared reference register: +29.0 ps setup at the slow corner on the new database.
+
+What the round now does differently. It starts at +9.2 ps on ``ref3_ready`` (+12.9 before) and sizes nine
+port buffers, where the release sized eight: ``chr2_ready``'s ``input85`` now goes from RVT ``BUFx2`` to
+SLVT ``BUFx12f`` (+19.0 to +56.0 ps), and ``rec0_valid``'s ``input270`` to SLVT ``BUFx12f`` in place of
+``BUFx6f``. Setup repair then finds nothing under its margin. The hold repair inserts 51 buffers and resizes 2
+cells, where the release resized 1: the router pads every hold endpoint that it judges narrow, even above
+the 5 ps margin, and with sign-off's wires 88 endpoints on the dispatch queues and the register read data
+fall under that mark at FF, against 2 before. The ECO share check (``make eco-share``) counts 51 added, 11
+resized and 4 moved, 0.30% of the top's 21,763 instances (0.04% in the release).
+
+That sign-off run ended SIGNOFF OPEN with 30 checks passed and ir alone open, as in the release (1.2311%,
+8.62 mV, the ``tool:`` row of the top). Setup in func is +36.2 ps (+18.9 ps in release 1.2), so the
+``chr2_ready`` weakness of release 1.2 is gone from this database; hold is +8.485 ps, on the shift path from
+``s_axil_awaddr`` into ``u_regs`` at FF, as before. Clock insertion 474.7 ps, skew 41.6 ps, port skew 17.4 ps,
+15,332 placed cells. Its frozen check counts 51 cells added, 11 resized and 8 moved, 66 of 21,814 instances
+(0.30%). The nine port buffers that the round sized are those of ``chr0_ready``, ``chr2_ready``,
+``chr3_ready``, ``rec0_valid`` to ``rec3_valid``, ``ref0_ready`` and ``ref3_ready``.
+
+The engine's round was not run again: its ECO database and views are those of release 1.2. Its timer was
+checked the same way on its ECO database: the old one reads setup +14.9 ps and hold +13.5 ps, as its round
+logged, against sign-off's +14.0 and +13.6, and the new one +14.8 and +13.7, each within 2 ps. The next ``make signoff`` runs
+the engine's round with the new timer, which may change its choices; that was not tried. Flat timing, the
+IR sum and the other own checks of the ECO were not run on the new top.
+
 Open
 ----
 
