@@ -4,7 +4,8 @@ Design review
 The plan (now the specification) was reviewed before design work began, from the requirements and the
 plan alone. Each fault below was shown with a failing case, and the plan was fixed before the RTL was
 written. DR-1 to DR-11 come from that review, DR-12 to DR-14 from a second review of the plan, and later
-rows from our own runs. No requirement was eased.
+rows from our own runs. DR-19 to DR-22 are gaps in the tests and in the ECO round, found by reading
+release 1.2 as a hand-off, and name the run that closes each. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +162,41 @@ rows from our own runs. No requirement was eased.
      - low
      - Every scan_out is ANDed with test_mode, the partition chains in the RTL and the top's at stitching.
      - reset-x-netlist
+   * - DR-19
+     - No run had driven a picture of the full 8K width. The bench reached 33 CTUs, so line-buffer rows 45 to
+       79 and 125 to 159 of every bank, the tracker's and dispatch's counts past CTU 33 and the gathers and
+       write-backs at the right edge of a 60-CTU row were untested, on RTL and on netlists.
+     - medium
+     - A case of 60-CTU pictures in 4:2:0 and 4:2:2, three rows each, so that every engine gathers at full
+       width ranges written back by another, the last range included. No fault was found.
+     - +test=wide in sign-off's bench, coverage, mutants and gate-level runs at the top and in the engine;
+       bench-netlist on the linked netlists at 909 and 870 ps (run record Full-width and 4:2:2 4x4 runs)
+   * - DR-20
+     - The 870 ps revision serves a 4:2:2 profile, but no 4:2:2 CTU of 4x4 blocks had run, and coverage
+       missed its left-column chroma mask.
+     - medium
+     - A 4:2:2 case with two CTUs of 4x4 blocks and CCLM blocks to their right that read their chroma
+       column. No fault was found, and a copy of the RTL with the mask set as in 4:2:0 fails it.
+     - +test=small422, as for DR-19; coverage now reaches the mask (testbench README, section Coverage)
+   * - DR-21
+     - A failure of DR-19's or DR-20's runs after sign-off would be a design fault in a signed-off block,
+       to be fixed as a functional ECO on the databases of both revisions.
+     - high
+     - Both runs pass on the RTL and on release 1.2's netlists of both revisions, so no functional ECO was
+       made. A failing run would stay in and be listed with its cause.
+     - bench-netlist in every ``make signoff`` at both clocks, and sign-off's gate-level runs of each
+       configuration
+   * - DR-22
+     - The ECO round's own timer read the top at +29.0 ps in func at 870 ps, where sign-off read +18.9 ps on
+       ``chr2_ready``, so the round chose its margins on figures 10 ps optimistic.
+     - high
+     - Traced to three causes: the router's own extraction of the clock trunk, one reference register for
+       both corners, and ``scan_en`` left free in func. The round now extracts as sign-off does, moves the
+       port delays to each corner's own reference register and holds ``scan_en`` at 0. On the same start
+       it reads every group's worst path within 0.1 ps of sign-off, but ``clk_reg`` setup, 5.1 ps
+       pessimistic for a cause stated in the record.
+     - top ECO round and sign-off of its database (run record ECO at 870 ps, section The round's timer
+       against sign-off); every ``make signoff`` runs the rounds with it
 
 The runs +test=idle and +test=registers cover the idle limit and the register map, which no finding
 concerns.
