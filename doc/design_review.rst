@@ -167,8 +167,9 @@ release 1.2 as a hand-off, and name the run that closes each. No requirement was
        79 and 125 to 159 of every bank, the tracker's and dispatch's counts past CTU 33 and the gathers and
        write-backs at the right edge of a 60-CTU row were untested, on RTL and on netlists.
      - medium
-     - A case of 60-CTU pictures in 4:2:0 and 4:2:2, three rows each, so that every engine gathers at full
-       width ranges written back by another, the last range included. No fault was found.
+     - A case of 60-CTU pictures, five rows in 4:2:0 and three in 4:2:2, so that every engine gathers at full
+       width ranges written back by another, the last range included, and a fifth row gathers after the
+       first row's chroma write-backs. No fault was found.
      - +test=wide in sign-off's bench, coverage, mutants and gate-level runs at the top and in the engine;
        bench-netlist on the linked netlists at 909 and 870 ps (run record Full-width and 4:2:2 4x4 runs)
    * - DR-20

@@ -8,7 +8,8 @@ whose left-column chroma mask was one of the two branches that coverage missed. 
 22 December 2026 (commit ``21be7fe``), and their cases come from the reference model through
 ``tests/generate_cases.py``.
 
-- ``wide`` drives a 4:2:0 picture 60x3, a 4:2:0 picture 1x3 and a 4:2:2 picture 60x3. The narrow picture
+- ``wide`` drove a 4:2:0 picture 60x3, a 4:2:0 picture 1x3 and a 4:2:2 picture 60x3 (the 4:2:0 picture
+  has five rows since; section A fifth row below). The narrow picture
   moves the 4:2:2 picture's first row to engine 2, so the rows that gather at full width run on engines 1
   and 2, then 3 and 0. Every engine thus gathers ranges that another wrote back across the whole row, the
   last range included.
@@ -88,11 +89,38 @@ Checking the new runs
   left-column mask was set as in 4:2:0, because no CCLM block read that column. The case was made stronger
   before it was committed, and now fails that copy at chr0 beat 0 of the first 8x8 CCLM block of CTU 1
   (lane 0 expected 604, got x in the four-state simulator).
-- A copy of the line buffer whose bank row drops bit 10 of the word passes every top-level run, wide
-  included. Chroma words 1,024 to 1,279 then fall on luma words 0 to 255, which the row below has gathered
-  long before. The line buffer's own windows run catches it. This weakness of the top-level bench is listed
-  in the testbench README.
+- A copy of the line buffer whose bank row drops bit 10 of the word passed every top-level run, wide
+  included. Chroma words 1,024 to 1,279 then fall on luma words 0 to 255, which the row below had gathered
+  long before. The line buffer's own windows run caught it. The wide case was made stronger for it (next
+  section).
 - ``make bench-netlist`` with a build folder that holds no netlists fails in its file list step.
+
+A fifth row
+-----------
+
+In a picture of three rows nothing reads a luma word after the first row's chroma write-backs of the right
+half of the row, so the bench could not see a line buffer that lets a chroma word fall on a luma word.
+Under the command contract row 4 starts only after row 0 has ended, since each engine takes one row at a
+time, and row 4's engine then gathers the luma that row 3 wrote back while row 0 was still at its CTU 30
+or earlier. The 4:2:0 picture of ``wide`` now has five rows from release 1.3 on, and the generator's
+wavefront order holds each row until the row four above it has ended, which changes no other case
+(``tests/generate_cases.py --check``: 9 cases unchanged). The case is 44.2 MB, 442,620 cycles by the
+generator's estimate; the testbench's rec and chr memories are twice as deep for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run (2026-12-22, working tree)
+     - Result
+   * - RTL, simulator, 1 thread, 14:26 UTC
+     - pass, 489,703 cycles, 108 CTU changes checked (longest 10 cycles), 13.0 s
+   * - RTL with the line-buffer row dropping bit 10, simulator
+     - fails at row 4's first gather: ref0 beat 4,332 of block 300 (g 4 c 0), sample 0 expected 556, got 624
+   * - sign-off bench, Verilator, top and engine (``--only design,bench``)
+     - 15 of 15 items pass at both levels; wide 4.3 s of wall time in Verilator, the bench 30 s
+
+The netlist runs of the new case are those of release 1.3's run.
 
 Cost
 ----

@@ -7,9 +7,9 @@ module pitaya_tb;
   // SIZES
   localparam int ENGINES = 4;
   localparam int CHR_WIDTH = 10 * CCLM_LANES;
-  localparam int REC_DEPTH = 262144;
+  localparam int REC_DEPTH = 524288;
   localparam int REF_DEPTH = 16384;
-  localparam int CHR_DEPTH = 131072;
+  localparam int CHR_DEPTH = 262144;
   localparam int BLOCK_DEPTH = 8192;
   localparam int COMMAND_DEPTH = 16384;
   localparam int PICTURE_DEPTH = 64;

@@ -165,11 +165,18 @@ class PicturePlan:
 
 
 def wavefront_order(width, height):
-    """CTUs of a picture in a wavefront order: step c + 2r, rows of a step from the top."""
+    """CTUs of a picture in a wavefront order, rows of a step from the top. Row r starts two steps after
+    row r-1, and not before row r-4 has ended, since each engine takes one row at a time."""
+    starts = []
+    for row in range(height):
+        start = 2 * row
+        if row >= model.ENGINES:
+            start = max(starts[row - 1] + 2, starts[row - model.ENGINES] + width)
+        starts.append(start)
     order = []
-    for step in range(width + 2 * (height - 1)):
+    for step in range(starts[-1] + width):
         for row in range(height):
-            column = step - 2 * row
+            column = step - starts[row]
             if 0 <= column < width:
                 order.append((row, column))
     return order
@@ -252,8 +259,8 @@ def full_width_codes(height, small):
 
 
 def case_wide():
-    return [PicturePlan(model.CHROMA_420, 0, model.MAX_WIDTH_CTUS, 3,
-                        full_width_codes(3, [(0, 59, 2), (1, 30, 2), (1, 59, 3), (2, 44, 3), (2, 58, 2)]),
+    return [PicturePlan(model.CHROMA_420, 0, model.MAX_WIDTH_CTUS, 5,
+                        full_width_codes(5, [(0, 59, 2), (1, 30, 2), (1, 59, 3), (2, 44, 3), (2, 58, 2)]),
                         cclm_share=0.5, filter_share=0.6, flat_ctus=[(1, 45)]),
             PicturePlan(model.CHROMA_420, 1, 1, 3, [4], cclm_share=0.5, filter_share=0.5),
             PicturePlan(model.CHROMA_422, 0, model.MAX_WIDTH_CTUS, 3,
