@@ -171,22 +171,24 @@ release 1.2 as a hand-off, and name the run that closes each. No requirement was
        width ranges written back by another, the last range included, and a fifth row gathers after the
        first row's chroma write-backs. No fault was found.
      - +test=wide in sign-off's bench, coverage, mutants and gate-level runs at the top and in the engine;
-       bench-netlist on the linked netlists at 909 and 870 ps (run record Full-width and 4:2:2 4x4 runs)
+       bench-netlist on the linked netlists at 909 and 870 ps; all pass in the release 1.3 run (run records
+       Full-width and 4:2:2 4x4 runs, Release 1.3)
    * - DR-20
      - The 870 ps revision serves a 4:2:2 profile, but no 4:2:2 CTU of 4x4 blocks had run, and coverage
        missed its left-column chroma mask.
      - medium
      - A 4:2:2 case with two CTUs of 4x4 blocks and CCLM blocks to their right that read their chroma
        column. No fault was found, and a copy of the RTL with the mask set as in 4:2:0 fails it.
-     - +test=small422, as for DR-19; coverage now reaches the mask (testbench README, section Coverage)
+     - +test=small422, as for DR-19, all passing in the release 1.3 run; coverage now reaches the mask
+       (testbench README, section Coverage)
    * - DR-21
      - A failure of DR-19's or DR-20's runs after sign-off would be a design fault in a signed-off block,
        to be fixed as a functional ECO on the databases of both revisions.
      - high
-     - Both runs pass on the RTL and on release 1.2's netlists of both revisions, so no functional ECO was
-       made. A failing run would stay in and be listed with its cause.
+     - Both runs pass on the RTL and on the netlists of both revisions of releases 1.2 and 1.3, so no
+       functional ECO was made. A failing run would stay in and be listed with its cause.
      - bench-netlist in every ``make signoff`` at both clocks, and sign-off's gate-level runs of each
-       configuration
+       configuration (release 1.3 run)
    * - DR-22
      - The ECO round's own timer read the top at +29.0 ps in func at 870 ps, where sign-off read +18.9 ps on
        ``chr2_ready``, so the round chose its margins on figures 10 ps optimistic.
@@ -197,7 +199,8 @@ release 1.2 as a hand-off, and name the run that closes each. No requirement was
        it reads every group's worst path within 0.1 ps of sign-off, but ``clk_reg`` setup, 5.1 ps
        pessimistic for a cause stated in the record.
      - top ECO round and sign-off of its database (run record ECO at 870 ps, section The round's timer
-       against sign-off); every ``make signoff`` runs the rounds with it
+       against sign-off); in the release 1.3 run the engine's round reads within 0.2 ps of sign-off and
+       the top's within 0.1 ps (run record Release 1.3, section ECO rounds)
 
 The runs +test=idle and +test=registers cover the idle limit and the register map, which no finding
 concerns.

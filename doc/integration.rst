@@ -150,7 +150,7 @@ An external delay counts from the mean clock arrival at the block's port registe
 constraints' at_mean_arrival reference), not from the clk pin. The block's clock insertion is therefore not
 part of any budget. The budget holds when the chip clocks the register at the far end of a port at the same
 time as the block clocks its port registers, so the chip's tree must match the block's insertion at clk.
-In release 1.2 (sign-off of ``pitaya_top``, mean arrival from the clk pin, ps):
+In releases 1.2 and 1.3 (sign-off of ``pitaya_top``, mean arrival from the clk pin, ps):
 
 =======  =====  =====  =====
 clock    SS     TT     FF
@@ -254,7 +254,7 @@ database.
 Open items
 ----------
 
-These items are open in the block's sign-off records of release 1.2 (README, section Status).
+These items are open in the block's sign-off records of release 1.3 (README, section Status).
 
 * The top's static IR drop, in both revisions. Sign-off's drop analysis draws each partition's whole
   current at the partition's centre, so its figure for the top (1.20% at 909 ps, 1.23% at 870 ps, against
@@ -263,7 +263,7 @@ These items are open in the block's sign-off records of release 1.2 (README, sec
   V6 via arrays that join the top's M7 pins to the partition's M6 pins, and leaves the drop inside a
   partition to its level. It gives VDD 0.762% and VSS 0.601% at 909 ps, and 0.796% and 0.628% at 870 ps.
   The chip's grid above the M7 pins is not part of either figure.
-* The placed total over all levels is 153,592 cells at 909 ps and 153,756 at 870 ps (sign-off's placed
-  cells of release 1.2), 30% above the estimate of 118,000, at six lanes, the fewest accepted. Nothing is
+* The placed total over all levels is 153,592 cells at 909 ps and 153,735 at 870 ps (sign-off's placed
+  cells of release 1.3), 30% above the estimate of 118,000, at six lanes, the fewest accepted. Nothing is
   added or removed to reach a size. The specification gives the sizes of each level (section Levels and
   units).

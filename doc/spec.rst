@@ -98,7 +98,7 @@ The engine is hardened once and placed four times. Each level has its own sign-o
 its module. The block holds 40 SRAMs, 32 in the engines and 8 in the line buffer.
 
 The sizes are measured at six lanes and replace the planned ones. They are sign-off's figures from release
-1.2 (commit ``2cbb87a``, run record Release 1.2), in both revisions.
+1.3 (commit ``b9934c2``, run record Release 1.3), in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ The sizes are measured at six lanes and replace the planned ones. They are sign-
      - 22,000
      - 29,060 (5,301)
      - 33,343
-     - 33,384
+     - 33,366
    * - line buffer
      - 20,000
      - 2,824 (450)
@@ -123,12 +123,12 @@ The sizes are measured at six lanes and replace the planned ones. They are sign-
      - 10,000
      - 10,316 (2,895)
      - 15,281
-     - 15,281
+     - 15,332
    * - whole design
      - about 118,000
      - 129,380
      - 153,592
-     - 153,756
+     - 153,735
 
 The two counts are taken at different points of the flow.
 
@@ -142,7 +142,7 @@ The two counts are taken at different points of the flow.
 
 Neither count includes macros, and the top's figures leave out the cells inside its partitions. The layout
 adds 4,283 cells to an engine, 2,115 to the line buffer and 4,965 to the top, most of them hold, repair and
-port buffers. The ECO to 870 ps adds 41 cells to each engine, and the logic count, which is taken from the
+port buffers. The ECO to 870 ps adds 23 cells to each engine and 51 to the top, and the logic count, which is taken from the
 synthesised netlist, stays the same.
 
 The requirements estimated 22,000 cells for an engine, 20,000 for the line buffer and 10,000 for the top,

@@ -475,11 +475,17 @@ That sign-off run ended SIGNOFF OPEN with 30 checks passed and ir alone open, as
 (0.30%). The nine port buffers that the round sized are those of ``chr0_ready``, ``chr2_ready``,
 ``chr3_ready``, ``rec0_valid`` to ``rec3_valid``, ``ref0_ready`` and ``ref3_ready``.
 
-The engine's round was not run again: its ECO database and views are those of release 1.2. Its timer was
-checked the same way on its ECO database: the old one reads setup +14.9 ps and hold +13.5 ps, as its round
-logged, against sign-off's +14.0 and +13.6, and the new one +14.8 and +13.7, each within 2 ps. The next ``make signoff`` runs
-the engine's round with the new timer, which may change its choices; that was not tried. Flat timing, the
-IR sum and the other own checks of the ECO were not run on the new top.
+The engine's round was not run again in the working run: its ECO database and views were those of release
+1.2. Its timer was checked the same way on that ECO database: the old one reads setup +14.9 ps and hold
++13.5 ps, as its round logged, against sign-off's +14.0 and +13.6, and the new one +14.8 and +13.7, each
+within 2 ps.
+
+Release 1.3 (run record Release 1.3) ran every round with the new timer. The top's round gave the
+database above to the digit. The engine's round started at +2.0 ps (-6.4 ps with the old timer, whose
+extraction read the engine's wires slower too), changed 97 instances in place of 208, and ended at +14.1 /
++12.0 ps, against sign-off's +14.3 / +12.2 ps. Every own check of the ECO passed, but flat timing of the
+whole design at 870 ps fell from +14.84 ps to +8.69 ps, on a path inside engine 0 that reads 5.6 ps worse
+under the top's tree than in the engine alone. The round times the engine alone and cannot see that.
 
 Open
 ----

@@ -55,7 +55,7 @@ STAGE=final`` and ``STAGE=eco``, 3 threads, 06:39 to 06:44 UTC).
      - release 1.2's ECO ``6_final.v`` of the top and the engine, the line buffer's signed-off one
 
 The wide run checked 57 CTU changes (longest 10 cycles). Sign-off's gate-level runs of the two new runs
-come with the next release run.
+came with the release 1.3 run (below).
 
 Coverage and mutants on the RTL, from the same sign-off run:
 
@@ -120,7 +120,11 @@ generator's estimate; the testbench's rec and chr memories are twice as deep for
    * - sign-off bench, Verilator, top and engine (``--only design,bench``)
      - 15 of 15 items pass at both levels; wide 4.3 s of wall time in Verilator, the bench 30 s
 
-The netlist runs of the new case are those of release 1.3's run.
+Release 1.3 (commit ``b9934c2``, run record Release 1.3) ran the five-row case everywhere: sign-off's bench
+and gate-level runs at every level (gatesim 24 of 24 items at the top and in the engine), and
+``bench-netlist`` on every level's netlist linked, at 909 ps (16:02 UTC) and on the ECO netlists at 870 ps
+(17:18 UTC). Every run passed: wide 489,703 cycles with 108 CTU changes checked, small422 75,421 cycles.
+Branch coverage and mutant counts are those given above.
 
 Cost
 ----

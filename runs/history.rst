@@ -31,6 +31,12 @@ its figures. This page keeps what changed from one release to the next.
      - 2026-12-21 22:11 to 2026-12-22 02:17
      - partitions PASS, top OPEN (``ir``), every own check passed
      - Release 1.2
+   * - 1.3
+     - ``b9934c2``
+     - 2026-12-22, 14:44 to 17:19
+     - partitions PASS, top OPEN (``ir``), every own check passed, the full-width and 4:2:2 4x4 runs among
+       them
+     - Release 1.3
 
 Changes
 -------
@@ -53,6 +59,16 @@ the same figures. At the top:
   FF).
 - At 870 ps the setup on ``chr2_ready`` fell from +46.6 ps to +18.9 ps.
 
+Release 1.3 adds the bench runs ``wide`` and ``small422`` to sign-off's bench set and to the own checks
+(``bench-netlist``), and makes the ECO round's timer read as sign-off does (run records "Full-width and
+4:2:2 4x4 runs" and "ECO to 870 ps"). The 909 ps revision gives release 1.2's figures to the digit. At
+870 ps:
+
+- The engine's round changed 97 instances in place of 208, and the engine signs off at +14.3 / +12.2 ps
+  (+14.0 / +13.6 before).
+- The top signs off at +36.2 ps of setup in func, where ``chr2_ready`` read +18.9 ps.
+- Flat timing fell from +14.84 ps to +8.69 ps in func, on a path inside engine 0.
+
 The top's ``ir`` item stayed open in every release. Sign-off 1.6d, tried again on each release's
 databases, read the same 8.42 mV at ``u_engine0``.
 
@@ -63,7 +79,8 @@ Up to release 1.2 the README and the pending list gave sign-off's ``all_levels_c
 synthesised logic, as the placed total. They gave 129,438 from the release run of ``2866c94``, and from
 release 1.1 on 129,380, the figure of releases 1.0 to 1.2. Sign-off's ``placed_cells``, added up over every
 instance, come to 153,871 at 909 ps and 154,041 at 870 ps in release 1.1 (the top 15,560 and 15,566), and
-to 153,592 and 153,756 in release 1.2 (the top 15,281 in both). These were read from the reports of the two
+to 153,592 and 153,756 in release 1.2 (the top 15,281 in both), and to 153,592 and 153,735 in release 1.3
+(the top 15,281 and 15,332). These were read from the reports of the two
 release runs. Release 1.0's reports were not read again. The sizes now stand in the specification, section
 Levels and units.
 
@@ -100,3 +117,11 @@ CI on clean clones
      - 2026-12-22, 02:35 to 02:53
      - 4
      - release 1.2's records
+   * - ``c8ef5be``
+     - 2026-12-22, 07:04 to 07:28
+     - 4
+     - the two new bench runs (24 minutes)
+   * - ``b9934c2``
+     - 2026-12-22, 14:44 to 14:58
+     - 4
+     - beside the release 1.3 run, on a machine set up anew (14 minutes)

@@ -33,6 +33,11 @@ Runs:
   to 02:16 UTC on 2026-12-22. Its partitions are those of release 1.1; its top has the clock offsets set on
   the global routes.
 
+- release 1.3: the clean clone of commit ``b9934c2`` (run record "Release 1.3"), ``make signoff``, with
+  ``own-checks STAGE=final`` from 15:35 to 16:03 UTC and the ECO checks from 16:52 to 17:18 UTC on
+  2026-12-22. Its 909 ps revision is release 1.2's to the digit; its ECO rounds use the new timer, and
+  ``bench-netlist`` runs among the own checks.
+
 The figures below name the run they come from. Slacks in ps, power in mW.
 
 Targets
@@ -53,42 +58,47 @@ Targets
    * - ``reset-x-netlist``
      - the netlists of STAGE, the same testbench
      - 2 s
-     - PASS at 909 and 870 ps (releases 1.0 to 1.2); FAIL on the first two runs, ``ref*_last`` and ``scan_out``
+     - PASS at 909 and 870 ps (releases 1.0 to 1.3); FAIL on the first two runs, ``ref*_last`` and ``scan_out``
        unknown
    * - ``scan-shift``
      - the netlists of STAGE, ``tests/scan_shift_tb.sv``
      - 5 s
-     - PASS, twelve chains (every run, both revisions of releases 1.0 to 1.2)
+     - PASS, twelve chains (every run, both revisions of releases 1.0 to 1.3)
    * - ``slvt-share``
      - the netlists of STAGE
      - 1 s
-     - PASS, 10.9% at 909 ps and 11.1% at 870 ps (releases 1.1 and 1.2; 11.0% at 870 ps in release 1.0); 13.5% (2866c94); 9.0% placed, 9.8% routed in
+     - PASS, 10.9% at 909 ps and 11.0% at 870 ps (release 1.3); 11.1% at 870 ps (releases 1.1 and 1.2; 11.0% at 870 ps in release 1.0); 13.5% (2866c94); 9.0% placed, 9.8% routed in
        the first runs
    * - ``idle-power``
      - the netlists and parasitics of STAGE, the testbench's idle and workload runs
      - 19 min placed, 22 min routed
-     - PASS, 8.8% at both clocks (release 1.2); 8.9% (releases 1.0 and 1.1); 9.2% (2866c94); FAIL, 17.9% placed and 21.1% routed in the
+     - PASS, 8.8% at both clocks (releases 1.2 and 1.3); 8.9% (releases 1.0 and 1.1); 9.2% (2866c94); FAIL, 17.9% placed and 21.1% routed in the
        first runs
    * - ``ir-sum``
      - ``build/signoff/LEVEL/report.json`` of the three levels
      - 1 s
      - PASS, VDD 1.521% and VSS 1.372% at 909 ps, 1.573% and 1.417% at 870 ps, on the top's own drop
-       (release 1.2); VDD 1.515% and VSS 1.362% at 909 ps, 1.567% and 1.407% at 870 ps (release 1.1); VDD 1.506% and VSS 1.353% at 909 ps, 1.558% and 1.397% at 870 ps (release 1.0); VDD 1.624%, VSS 1.620% on sign-off's top figure (2866c94); FAIL before, no top report
+       (releases 1.2 and 1.3); VDD 1.515% and VSS 1.362% at 909 ps, 1.567% and 1.407% at 870 ps (release 1.1); VDD 1.506% and VSS 1.353% at 909 ps, 1.558% and 1.397% at 870 ps (release 1.0); VDD 1.624%, VSS 1.620% on sign-off's top figure (2866c94); FAIL before, no top report
    * - ``floorplan-routed``
      - the routed DEF of each level
      - 10 s
-     - PASS (releases 1.0 to 1.2); FAIL on the routed databases of 2866c94 (utilisation 52.46% and 47.19%)
+     - PASS (releases 1.0 to 1.3); FAIL on the routed databases of 2866c94 (utilisation 52.46% and 47.19%)
    * - ``top-ir``
      - the routed top, ``top_cells.tsv`` from ``idle-power``
      - 30 s
      - PASS, VDD 0.762% and VSS 0.601% at 909 ps, 0.796% and 0.628% at 870 ps, with the partitions' via
-       arrays (release 1.2); 0.756% and 0.592%, 0.790% and 0.618% (release 1.1); 0.747% and 0.583%, 0.780% and 0.609% without them (release 1.0); FAIL with
+       arrays (releases 1.2 and 1.3); 0.756% and 0.592%, 0.790% and 0.618% (release 1.1); 0.747% and 0.583%, 0.780% and 0.609% without them (release 1.0); FAIL with
        engine 0 as a point load, 1.201%
    * - ``flat-timing``
      - the netlists and parasitics of STAGE, ``constraints/pitaya_top.sdc``
      - 6 min placed, 11 to 13 min routed
-     - PASS in every mode and corner at 909 ps (+17.48 / +13.61) and 870 ps (+14.84 / +13.99) (release
-       1.2); +19.36 / +13.61 and +17.86 / +13.99 (release 1.1); FAIL at 870 ps, -0.25 setup in func (release 1.0); FAIL -0.4 routed in the first runs
+     - PASS in every mode and corner at 909 ps (+17.48 / +13.61) and 870 ps (+8.69 / +13.99) (release
+       1.3); +14.84 / +13.99 at 870 ps (release 1.2); +19.36 / +13.61 and +17.86 / +13.99 (release 1.1); FAIL at 870 ps, -0.25 setup in func (release 1.0); FAIL -0.4 routed in the first runs
+   * - ``bench-netlist``
+     - every level's netlist of STAGE linked, ``tb/pitaya_tb.sv``, runs wide and small422
+     - 35 s
+     - PASS at 909 and 870 ps (release 1.3; wide with the five-row 4:2:0 picture); PASS on release 1.2's
+       netlists with the three-row case (run record "Full-width and 4:2:2 4x4 runs")
 
 Floorplan on the routed databases
 ---------------------------------

@@ -89,3 +89,9 @@ release_1_2_top,2026-12-21 23:56,pitaya_top,sign-off,29.1,0,8.5,6,0,2155.1,relea
 release_1_2_engine_eco,2026-12-22 00:51,pitaya_engine,sign-off 870 ps,14.0,0,13.6,,0,4757.7,release 1.2: SIGNOFF PASS pitaya_engine_eco (29 checks; record 24 of 24); 208 instances changed (0.58%)
 release_1_2_linebuf_eco,2026-12-22 00:57,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,release 1.2: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record 16 of 16)
 release_1_2_top_eco,2026-12-22 01:42,pitaya_top,sign-off 870 ps,18.9,0,8.5,,0,2155.7,release 1.2: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); ECO own checks PASS at 870 ps: flat setup +14.84 hold +13.99; top-ir VDD 0.796%; ir-sum VDD 1.573%; 9 instances changed (0.04%); make signoff exit 0
+release_1_3_engine,2026-12-22 15:01,pitaya_engine,sign-off,21.4,0,9.1,2,0,4753.4,release 1.3 (clean clone of b9934c2): SIGNOFF PASS (28 checks; record 24 of 24); gatesim 24 of 24 with wide and small422
+release_1_3_linebuf,2026-12-22 15:05,pitaya_linebuf,sign-off,61.5,0,11.6,0,0,626.5,release 1.3: SIGNOFF PASS (28 checks; record 16 of 16)
+release_1_3_top,2026-12-22 15:35,pitaya_top,sign-off,29.1,0,8.5,6,0,2155.1,release 1.3: SIGNOFF OPEN (29 passed; ir a tool row; record 25 of 25); clock latency 474.7 ps skew 41.7 ps at SS; own checks PASS at 909 ps; flat setup +17.48 hold +13.61; bench-netlist wide and small422 PASS
+release_1_3_engine_eco,2026-12-22 16:18,pitaya_engine,sign-off 870 ps,14.3,0,12.2,,0,4755.7,release 1.3: SIGNOFF PASS pitaya_engine_eco (29 checks; record 24 of 24); round with the timer read as sign-off: 97 instances changed (0.27%); round +14.1 / +12.0
+release_1_3_linebuf_eco,2026-12-22 16:23,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,release 1.3: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record 16 of 16)
+release_1_3_top_eco,2026-12-22 16:52,pitaya_top,sign-off 870 ps,36.2,0,8.5,,0,2160.0,release 1.3: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); round +36.3 against sign-off +36.2; 66 instances changed (0.30%); ECO own checks PASS: flat setup +8.69 hold +13.99; bench-netlist PASS; make signoff exit 0

@@ -36,13 +36,13 @@ pitaya_engine_eco,core_area_um2,13351.5
 pitaya_engine_eco,die_area_um2,13881.5
 pitaya_engine_eco,excepted_endpoints,0
 pitaya_engine_eco,exceptions,2
-pitaya_engine_eco,hold_slack_ns,0.013645
+pitaya_engine_eco,hold_slack_ns,0.012183
 pitaya_engine_eco,period_ns,0.87
 pitaya_engine_eco,power_mw,37.119
-pitaya_engine_eco,setup_slack_ns,0.013968
+pitaya_engine_eco,setup_slack_ns,0.014345
 pitaya_engine_eco,synth_cells,29063
 pitaya_engine_eco,timed_endpoints,35199
-pitaya_engine_eco,wire_length_um,233217
+pitaya_engine_eco,wire_length_um,233182
 pitaya_linebuf,bench_cycles,31296
 pitaya_linebuf,bench_read_latency_cycles,2
 pitaya_linebuf,cell_area_um2,626.503
@@ -113,7 +113,7 @@ pitaya_top_eco,hold_slack_ns,0.008485
 pitaya_top_eco,max_delays_ns,10.87
 pitaya_top_eco,period_ns,0.87
 pitaya_top_eco,power_mw,218.014
-pitaya_top_eco,setup_slack_ns,0.018912
+pitaya_top_eco,setup_slack_ns,0.036242
 pitaya_top_eco,synth_cells,10320
 pitaya_top_eco,timed_endpoints,25263
-pitaya_top_eco,wire_length_um,277228
+pitaya_top_eco,wire_length_um,277263
