@@ -125,3 +125,7 @@ CI on clean clones
      - 2026-12-22, 14:44 to 14:58
      - 4
      - beside the release 1.3 run, on a machine set up anew (14 minutes)
+   * - ``9a333e6``
+     - 2026-12-22, 17:40 to 17:54
+     - 4
+     - release 1.3's records
