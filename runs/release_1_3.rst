@@ -200,6 +200,7 @@ Weaknesses
 - The top's worst hold is +8.5 ps in both revisions (``s_axil_awaddr`` into the register block, shift
   mode, FF).
 - Flat timing at 870 ps is +8.69 ps in func, 5.6 ps below the engine's own sign-off, since the engine's
-  round sizes to its own 15 ps margin and the flat run adds the top's tree.
+  round aims at 25 ps but its sizing and threshold swaps stop at +14.1 ps (+14.9 ps in release 1.2), and
+  the flat run adds the top's tree.
 - The round's timer stays 5.1 ps pessimistic on ``clk_reg`` setup, and the flow's final report after the
   round still reads the router's own extraction (run record "ECO to 870 ps").
