@@ -39,9 +39,9 @@ if {[env_or KEEP_MODULES] ne ""} {
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff [env_or SDC_FILE]
 
-# Synthesis builds for a late derate 5% above the layout's, which leaves room
-# for the wires that its estimate does not see.
-set_timing_derate -late 1.10
+# Synthesis times with the constraints' own derates, as layout does. An extra
+# late derate of 5% above them cost the engine 526 cells (1.8%) on paths
+# that layout then met with room to spare (run record Area recovery).
 
 # Clock gates and synchronisers keep their cells whatever their inputs.
 set kept [get_cells -quiet -hierarchical {*u_icg *u_cg_* *u_sync*}]
@@ -50,7 +50,10 @@ if {[llength $kept]} {
 }
 
 # BUILD
-synthesize -stages $out/stages
+# High effort searches longer for smaller cells at the same timing: the
+# engine came out at 27,947 cells against 28,537 at the default effort, in
+# 40 s against 8 s (run record Area recovery).
+synthesize -stages $out/stages -effort high
 report_results
 report_cell_usage > $out/cell_usage.txt
 report_estimate -path_count 4 > $out/estimate.txt
