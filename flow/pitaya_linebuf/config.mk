@@ -32,6 +32,12 @@ export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/check_grid.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Timing-driven placement tries repair on the way and by default keeps what
+# it inserted, 456 in the line buffer (run record Area recovery), most of them on paths that the repair after placement
+# and after the tree would not touch. Its tries are left virtual here: the
+# electrical repair after placement and the timing repair after the tree
+# add only what the limits and the slacks ask for.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/linebuf_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/check_placed.tcl

@@ -49,6 +49,12 @@ export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/check_grid.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Timing-driven placement tries repair on the way and by default keeps what
+# it inserted, 1,952 at the top (run record Area recovery), most of them on paths that the repair after placement
+# and after the tree would not touch. Its tries are left virtual here: the
+# electrical repair after placement and the timing repair after the tree
+# add only what the limits and the slacks ask for.
+export GPL_KEEP_OVERFLOW = 0
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/top_pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_place_groups.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_scan_stitch.tcl

@@ -7,6 +7,7 @@
 # timing is repaired once more.
 set ::clock_tree_built 1
 read_sdc [file normalize [file join [file dirname [info script]] .. .. constraints $::env(DESIGN_NAME).sdc]]
+source [file join [file dirname [info script]] partition_aims.tcl]
 estimate_parasitics -global_routing
 
 global_route -start_incremental
