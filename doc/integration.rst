@@ -20,14 +20,16 @@ Outline
 The block is a tall rectangle of 1.4:1. The engines stand in the west column with engine 0 at the south.
 The line buffer fills the south of the east column, and the top's logic lies north of it. A 12 um channel of
 the top runs between the columns at full height (the specification, section Floorplan). The outlines below
-are those of the flow configuration of each level.
+are those of the flow configuration of each level at this commit. Release 1.3, the signed-off release, has
+the outline before the area recovery: 273.564 x 382.59 um for the top, 161.676 x 85.86 um for an engine and
+91.80 x 293.22 um for the line buffer, with the same pin rules.
 
 ==============  ===================  ===========  =================  ===========
 Level           Die                  Core margin  Top routing layer  Supply pins
 ==============  ===================  ===========  =================  ===========
-pitaya_top      273.564 x 382.59 um  0.54 um      M7                 M7
-pitaya_engine   161.676 x 85.86 um   1.08 um      M6                 M6
-pitaya_linebuf  91.80 x 293.22 um    1.08 um      M6                 M6
+pitaya_top      271.728 x 380.43 um  0.54 um      M7                 M7
+pitaya_engine   159.84 x 85.32 um    1.08 um      M6                 M6
+pitaya_linebuf  91.80 x 291.06 um    1.08 um      M6                 M6
 ==============  ===================  ===========  =================  ===========
 
 Die widths are whole sites (0.054 um) and heights whole rows (0.27 um). The partitions stand in R0 inside

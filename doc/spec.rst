@@ -595,12 +595,12 @@ the columns at full height and carries the request and response buses.
       +--+--------------+-l+-----------+
 
 Sizes. Utilisation counts cells, taps and macros over the core, fill aside, and is held within 1 point of the
-target on the routed database: 54% in the engine, 46% in the line buffer. The first floorplan was derived at
-eight lanes from the first synthesis (run record First synthesis), with every flop counted at the area of
-SDFHx1 and 8% added for the tree and repair buffers. At six lanes it left the routed engine at 52.5% and the
-line buffer at 47.2% (release run of 2866c94), outside that band, so the floorplan is derived again from
-those routed databases. A partition's core keeps 1.08 um (four rows) from its die edge for the pins. Die
-widths are whole sites (0.054 um) and heights whole rows (0.27 um).
+target on the routed database: 54% in the engine, 46% in the line buffer. The floorplan is derived from
+routed areas. Release 1.3's outline came from the routed databases at six lanes of 2866c94 (run record Closure
+at the outline: engine 161.676 x 85.86 um, line buffer 91.80 x 293.22 um, top 273.564 x 382.59 um). After the
+area recovery it is derived again from the routed databases of trial T8 (run record Area recovery), whose
+settings are those of the working tree on the old outline. A partition's core keeps 1.08 um (four rows) from
+its die edge for the pins. Die widths are whole sites (0.054 um) and heights whole rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -610,9 +610,9 @@ widths are whole sites (0.054 um) and heights whole rows (0.27 um).
      - engine
      - line buffer
      - top
-   * - routed area at six lanes, 2866c94
-     - 7,205 um2
-     - 12,004 um2
+   * - routed area, trial T8
+     - 7,080.6 um2
+     - 11,905.4 um2
      -
    * - of which macros
      - 2,380.9 um2
@@ -623,38 +623,41 @@ widths are whole sites (0.054 um) and heights whole rows (0.27 um).
      - 46%
      -
    * - core needed
-     - 13,343 um2
-     - 26,095 um2
+     - 13,112 um2
+     - 25,881 um2
      -
    * - core chosen
-     - 159.516 x 83.70 um (13,351.5 um2)
-     - 89.64 x 291.06 um (26,090.6 um2)
-     - 272.484 x 381.51 um
+     - 157.68 x 83.16 um (13,112.7 um2)
+     - 89.64 x 288.90 um (25,897.0 um2)
+     - 271.188 x 379.89 um
    * - die
-     - 161.676 x 85.86 um
-     - 91.80 x 293.22 um
-     - 273.564 x 382.59 um (104,663 um2)
-   * - routed on this floorplan
-     - 54.04%
-     - 45.92%
+     - 159.84 x 85.32 um
+     - 91.80 x 291.06 um
+     - 271.728 x 380.43 um (103,375 um2)
+   * - routed on this floorplan, run C2
+     - 53.95%
+     - 45.95%
      -
 
-The last row is from the routed databases of the closure at this outline (run record Closure at the outline).
-The engine keeps its height within a row of the old one and gives up 2.5 um of width. The line buffer keeps
-its width, which the outline fixes, and grows 7.3 um north. The top's outline goal is 105,000 um2.
+The top's outline goal is 105,000 um2. The line buffer keeps its width, which the outline fixes, and gives up
+2.16 um of height. The engine's shape is chosen so that the outline stays at 1.4:1 (below).
 
 Outline. From west to east the top holds a 0.54 um core margin, the 5 um port strip, a 1 um halo, an engine,
 the 12 um channel, the line buffer, a 1 um halo and the 0.54 um core margin. The engine column holds four
-engines and three 12 um channels with a halo at each end. With the engine's core area fixed, the 1.4:1 outline gives
+engines and three 12 um channels with a halo at each end. So
 
 * width = engine width + 111.888 um,
 * height = 4 x engine height + 39.15 um,
 
-and so, with the engine above, an outline of 273.564 x 382.59 um (5,066 sites by 1,417 rows, 1.399:1). The
-line buffer takes 293.22 um of the east column from the south, which leaves 91.8 x 87.3 um north of it for
-dispatch, the tracker, merge and the registers. The top's own cells also use the channel and the strip. Partitions
-with M4 pins are placed on the 0.048 um tracks, so the engines are spaced by a whole number of tracks,
-rounded down: the channels between engines come out at 11.964 um and the one between the columns at 12 um.
+and a 1.4:1 outline asks for an engine die of height = 0.35 x width + 29.37 um. With a core of 13,112 um2
+that gives an engine of 159.84 x 85.32 um (2,960 sites by 316 rows) and an outline of 271.728 x 380.43 um
+(5,032 sites by 1,409 rows, 1.400:1), 103,375 um2 against release 1.3's 104,663 um2. The line buffer takes
+291.06 um of the east column from the south, which leaves 91.8 x 87.3 um north of it for dispatch, the
+tracker, merge and the registers. That region is what the aspect ratio and the engine column leave, not what
+it holds: the top's own cells take about 2,150 um2 and also use the channel and the strip, and a lower
+outline would leave the 1.4:1 rectangle. Partitions with M4 pins are placed on the 0.048 um tracks, so the
+engines are spaced by a whole number of tracks, rounded down: the channels between engines come out at
+11.976 um and the one between the columns at 12 um.
 
 Macros. Every SRAM has its pins on its left edge on M4, so the macros stand in back-to-back pairs: the west
 one mirrored (MY) with its pins facing east, the east one in R0 facing west, and a spine of logic between
@@ -798,7 +801,23 @@ estimates runs up to 20 ps short of the extracted one. The insertion costs only 
 a port path that two registers do not share.
 
 Inputs have a minimum delay of 0, so hold at FF on the port paths is met by delay cells in the west strip,
-which keeps room for them. Flat timing across the hierarchy is checked by our own script, because sign-off times
+which keeps room for them.
+
+The engine's ready inputs (ref_ready, chr_ready) fan out to the enables of the prediction pipeline. Their
+budget gives the top 45% of the period and 40 ps of strip, but the top's side of these paths spends about
+80 ps (the port buffer, and a hold buffer that the fast corner asks for), and the engines' registers are
+clocked up to 16 ps before the top's reference register at SS. The engine met its budget on these paths with
+73 ps to spare while the top read +15.6 ps on them (run record Area recovery), so the engine's own repair
+aims at 45% and 120 ps outside on the ready inputs (``flow/scripts/partition_aims.tcl``). The constraints,
+the timing views and sign-off keep the budget as it is.
+
+Each partition's SRAMs get a clock tree of their own from beside the clock port, ahead of the register tree.
+The SRAMs need 50 ps of hold on every input, and the port budgets count from the mean register arrival, so
+where the SRAM tree reaches its pins after the registers, every path into an SRAM needs that offset again as
+hold delay, on each bit and each bank. The register tree therefore gets buffers ahead of its root until the
+registers' mean arrival at FF is within 8 ps of the SRAMs' (``flow/scripts/post_cts.tcl``). In the line
+buffer that takes two or three buffers, and its hold buffers fell from 1,260 to about 460; the engine's SRAMs
+are reached before its registers, and it gets none. Flat timing across the hierarchy is checked by our own script, because sign-off times
 the top with the partitions' Liberty views and does not check that the levels' budgets match.
 
 Power
@@ -953,6 +972,10 @@ Decisions
 * rec{n}_valid reaches the gate terms through a register in the west strip, so a stopped gate opens one cycle
   after rec{n}_valid rises, and the enable copies load from gate_held rather than from the gate's own term.
 * The line buffer's request inputs go straight to the SRAMs, which act as the request register.
+* A partition's register tree is delayed to its SRAMs' clock arrival at FF where the SRAMs are reached later,
+  rather than hold buffers on every SRAM input.
+* The engine's repair aims further than its budget on the ready inputs, where the top's side of the path
+  costs more than the budget's strip.
 * The above-right merge of a range's last word is kept, although no reader can see those samples.
 * CCLM_LANES is 6, the accepted lane count that comes nearest the size estimate.
 * The down-sampled luma banks are a ring of 256 words, so a 4:2:2 64x64 block streams through them.

@@ -20,8 +20,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../scripts/partition_rc.tcl
 
 # FLOORPLAN
-export DIE_AREA = 0 0 91.80 293.22
-export CORE_AREA = 1.08 1.08 90.72 292.14
+export DIE_AREA = 0 0 91.80 291.06
+export CORE_AREA = 1.08 1.08 90.72 289.98
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/linebuf_macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
