@@ -259,8 +259,16 @@ the top's placed count lies between about 13,900 and 15,400 with the same settin
 Not done yet
 ------------
 
-- RTL changes: none made. The two largest structures, the register load gates and the QN inverters, follow
-  from the kit's flops and the register policy, and dispatch's FIFO depth is fixed by the architecture.
+- RTL changes: none made yet. The QN inverters follow from the kit's flops and the register policy, and
+  dispatch's FIFO depth is fixed by the architecture. The load gates are another matter: in C2's engine
+  netlist 2,807 registers take D from an AO32 that holds them when their enable is low, and grouped by that
+  enable, 2,553 of them sit in groups of 16 or more (the largest 180, 161, 160, 135 and 120 registers). A
+  clock gate from the project's wrapper ahead of each such group would take the hold gate off every one of
+  its registers, some 2,500 cells an engine and about 10,000 in all, which would bring the total under the
+  aim. Synthesis cannot infer these gates while it keeps every register as written (its gating is not
+  offered beside that register policy), so this is an RTL change: the storage and its enables are written
+  into the specification, reviewed for faults (scan, the gates' test enable, the enables' timing to the
+  gates, hold behind a gated branch) and then built. It is the next attempt.
 - The aim of at most 138,000 placed cells: C2 stands at 145,862. What is left after changes 1 to 7 is
   mostly logic (27,507 synthesised cells of an engine's 31,661), ports (779 port buffers an engine, 1,691 at
   the top) and repair that the slacks ask for.
