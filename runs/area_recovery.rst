@@ -262,7 +262,10 @@ Not done yet
 - RTL changes: none made yet. The QN inverters follow from the kit's flops and the register policy, and
   dispatch's FIFO depth is fixed by the architecture. The load gates are another matter: in C2's engine
   netlist 2,807 registers take D from an AO32 that holds them when their enable is low, and grouped by that
-  enable, 2,553 of them sit in groups of 16 or more (the largest 180, 161, 160, 135 and 120 registers). A
+  enable, 2,553 of them sit in groups of 16 or more: the largest are u_ds.a_data (160 bits with its word and
+offset), u_ctrl.rec_next (160), the engine's response_data (160), u_ctrl.lb_req_data (120 with its word and
+offset), u_ctrl.second_kept (120), u_ref.entry (93 under one enable), u_ctrl.first_kept (70), the four
+u_pred.buffer_data words (50 each) and u_ds.g_pair's words (40 to 49 each). A
   clock gate from the project's wrapper ahead of each such group would take the hold gate off every one of
   its registers, some 2,500 cells an engine and about 10,000 in all, which would bring the total under the
   aim. Synthesis cannot infer these gates while it keeps every register as written (its gating is not
