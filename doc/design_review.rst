@@ -5,7 +5,13 @@ The plan (now the specification) was reviewed before design work began, from the
 plan alone. Each fault below was shown with a failing case, and the plan was fixed before the RTL was
 written. DR-1 to DR-11 come from that review, DR-12 to DR-14 from a second review of the plan, and later
 rows from our own runs. DR-19 to DR-22 are gaps in the tests and in the ECO round, found by reading
-release 1.2 as a hand-off, and name the run that closes each. No requirement was eased.
+release 1.2 as a hand-off, and name the run that closes each. DR-23 to DR-27 come from a review of the
+engine's register gates (specification, section Clock gating) that hunted for faults in the text and the
+change before the gates were built. That review found no block that loads in a cycle other than before. With
+the same seed the testbench's gating, reset and edge counts were cycle-identical with and without the gates,
+a monitor on the gated clocks of engine 0 saw them unknown only inside the power-up reset, and the kit
+cell's model has no delay that could let a gated register see a value already updated at the same edge. No
+requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +207,44 @@ release 1.2 as a hand-off, and name the run that closes each. No requirement was
      - top ECO round and sign-off of its database (run record ECO at 870 ps, section The round's timer
        against sign-off); in the release 1.3 run the engine's round reads within 0.2 ps of sign-off and
        the top's within 0.1 ps (run record Release 1.3, section ECO rounds)
+   * - DR-23
+     - With the register gates in place, each engine chain reaches flops behind 27 clock sources, and the
+       floorplan check, which allows one source a partition chain (the top's storage gates aside), fails
+       both chains.
+     - high
+     - The check follows a flop's clock through a kit clock gate whose test enable comes from scan_en to the
+       gate's own source, so such flops count as the chain's clock. A gate whose test enable comes from
+       anywhere else still fails it.
+     - check-floorplan-pitaya_engine at placement (CI) and on the routed database (own checks), seen to fail
+       on a routed engine with one gate's test enable moved to its enable
+   * - DR-24
+     - Without the load gates the engine's routed cells fill about 2 points less of its core, so the routed
+       engine leaves the 54 +/- 1% band on the old outline (52.05% on the first trial).
+     - medium
+     - The outline is derived again from the gated engine's routed area (section Floorplan).
+     - check-floorplan-pitaya_engine-routed in the own checks
+   * - DR-25
+     - The output buffer's entry gates are enabled by push, which depends on chr_ready through bypass, so one
+       of the engine's tightest inputs now ends at four gate enables timed to the gates' early clock pins.
+       The first text did not list it among the enables from ports.
+     - medium
+     - Listed with the other enables from ports. The enable drives four gates in place of 244 selects, and
+       its path is timed by the layout and by sign-off.
+     - sign-off's slack check of the engine and the top, in func, at both clocks
+   * - DR-26
+     - The wrapper fixes the gate at ICGx1, and neither synthesis nor the layout may size a kit clock gate,
+       so a gate with 188 registers behind it may break the clock slew limit.
+     - low
+     - The tree builder buffers the branch below each gate, so the gate drives only the branch's first
+       buffers.
+     - sign-off's clocks and electrical checks of the engine
+   * - DR-27
+     - Five groups that meet the rule stayed on load gates (the pick plan, the model's averages, the
+       predictor's model parameters and lane registers, the reference builder's block parameters, 313
+       registers), and the text gave release 1.3's count for run C2's.
+     - low
+     - The five groups are gated as well (27 gates, 2,583 registers), and the text gives run C2's count.
+     - the gate list in section Clock gating against the RTL
 
 The runs +test=idle and +test=registers cover the idle limit and the register map, which no finding
 concerns.

@@ -312,6 +312,130 @@ in the channel on the free clock).
 
 In the test modes test_mode holds both open, as it does the partitions' gates.
 
+Register gates in the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's flops have no enable, so a register that keeps its value in some cycles is a flop behind a load
+gate (an AO32 that holds it while its enable is low). In run C2's engine 2,807 of the 5,301 registers had
+one, 2,553 of them in groups of 16 or more under a single enable (run record Area recovery). Where a group of
+at least 40 data registers has no reset and loads one value under one enable, the engine clocks the group
+through a gate of its own from pitaya_clock_gate, enabled by that same term, and the load gates go. A gated
+group loads in exactly the cycles in which it loaded before and holds in the others. No storage, queue
+depth, pipeline depth or interface changes. Registers with a reset, counters, state, and registers that
+choose between several values keep the free clock. Among the last are the heads of the two-entry command and
+rec queues, the reference queue (which shifts on a pop), the model's minimum and maximum groups and the
+predictor's output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 46
+
+   * - Unit
+     - Gate (u_cg_*)
+     - Registers
+     - Enable
+   * - u_ctrl
+     - command_next
+     - 64
+     - a command taken at the port (cmd_valid and cmd_ready)
+   * - u_ctrl
+     - rec_next
+     - 161
+     - a rec beat taken at the port (rec_valid and rec_ready)
+   * - u_ctrl
+     - corner_next, corner_row
+     - 40, 40
+     - a corner capture read returning, by its tag
+   * - u_ctrl
+     - plan
+     - 68
+     - the reference reads of a block issued: the pick plan
+   * - u_ctrl
+     - first_kept, second_kept
+     - 70, 120
+     - the first or second read of a pick's fetch returning
+   * - u_ctrl
+     - pick
+     - 112
+     - the third read of a fetch returning: the pick to the model
+   * - u_ctrl
+     - wb_stage
+     - 138
+     - a write-back read returning
+   * - u_ctrl
+     - tail_luma, tail_chroma
+     - 80, 80
+     - a write-back read of luma or of chroma returning
+   * - u_ctrl
+     - lb_request
+     - 135
+     - slot (the request register's word, offset and data load at every slot edge)
+   * - pitaya_engine
+     - response
+     - 160
+     - lb_rsp_valid, a response arriving from the channel
+   * - u_nbr
+     - request
+     - 188
+     - request_valid, a store request from the arbiter
+   * - u_ref
+     - block
+     - 43
+     - start, a block's parameters
+   * - u_ref
+     - held
+     - 172
+     - emit_valid, a beat of the reference array
+   * - u_ref
+     - left_short
+     - 80
+     - a left read returning for a 4x4 block
+   * - u_ds
+     - beat
+     - 180
+     - a luma beat accepted
+   * - u_ds
+     - samples
+     - 94
+     - a filtered beat that produces samples
+   * - u_model
+     - held
+     - 112
+     - a pick taken
+   * - u_model
+     - averages
+     - 60
+     - the step that averages the two groups
+   * - u_pred
+     - model
+     - 48
+     - the model's parameters taken
+   * - u_pred
+     - lanes
+     - 94
+     - stage1_valid, a beat entering the lanes
+   * - u_pred
+     - g_entry[0] to g_entry[3] .u_cg_entry
+     - 4 x 61
+     - a push into that output buffer entry
+
+That is 27 gates for 2,583 registers. Groups under 40 registers keep their load gates, since a gate and its
+branch of the tree cost about as much as the load gates of a small group.
+
+* **Test enable.** The gates' test enable is the engine's scan_en, since the engine has no test_mode port.
+  In shift every register gate is open, so the chains shift through the gated registers (section Scan). In
+  capture the gates follow their enables, which come from registers on the chains and from ports, and
+  sign-off times capture with scan_en at 0.
+* **Reset.** No gated register has a reset, so none needs a clock edge in reset. Each gate's enable is the
+  term that selected its load gates, so in reset, as at any other time, a group loads in the same cycles as
+  before.
+* **Enable timing.** An enable drives one gate instead of up to 188 load-gate selects, and is timed to the
+  gate's clock pin, which lies ahead of its registers by the branch below the gate. Five enables come from
+  ports: cmd_valid, rec_valid, slot and lb_rsp_valid, and chr_ready through the output buffer's push. Their
+  paths are timed by the layout and by sign-off against the port budgets of section Timing across
+  boundaries, and the run record gives the slack.
+* **Power.** A gated group's clock pins do not toggle in the cycles in which it holds.
+
 Line buffer and gather
 ----------------------
 
@@ -861,10 +985,12 @@ Scan
 ----
 
 There are twelve chains, two in each engine, two in the line buffer and two in the top, one of the top's
-flops on clk and one of those behind u_cg_reg. Each partition chain lies behind one clock gate, so it needs no
-lockup latch. The top's clk chain also takes the flops behind u_cg_queue and the channel's gates. test_mode holds
-those gates open in the test modes, and the top's clock offsets clock them together with its free registers,
-so that chain needs no lockup latch either.
+flops on clk and one of those behind u_cg_reg. Each partition chain lies behind its partition's clock gate.
+An engine chain also takes the flops behind the engine's register gates, which scan_en holds open in shift
+and the tree builder balances with the free registers. The top's clk chain also takes the flops behind
+u_cg_queue and the channel's gates, which test_mode holds open in the test modes and the top's clock offsets
+clock together with its free registers. No chain therefore needs a lockup latch, and the layout repairs hold
+on the shift paths as on any other.
 
 The top wires the partition chains to scan_in and scan_out, and every scan_out is ANDed with test_mode. The
 last flop of a chain is often one that no reset clears, and without the gate scan_out would stay unknown after
@@ -968,6 +1094,8 @@ Decisions
 * While the core is in reset every partition gate is forced open and the west-strip enable copies are held at
   0.
 * The dispatch queue storage and the channel registers have clock gates of their own in the top.
+* The engine's large data registers that load under one enable are clocked through gates of their own,
+  not held by load gates (section Clock gating).
 * scan_out is 0 outside test mode.
 * rec{n}_valid reaches the gate terms through a register in the west strip, so a stopped gate opens one cycle
   after rec{n}_valid rises, and the enable copies load from gate_held rather than from the gate's own term.
