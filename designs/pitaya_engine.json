@@ -3,6 +3,7 @@
   "files": [
     "rtl/pitaya_sram_128x64.v",
     "rtl/pitaya_rf_64x64.v",
+    "rtl/pitaya_clock_gate.v",
     "rtl/nbr_store.v",
     "rtl/ref_builder.v",
     "rtl/luma_downsample.v",

@@ -177,9 +177,11 @@ capture  1          0        as shift
 =======  =========  =======  ==================================================================
 
 The block has twelve scan chains, each inside one level, and the top wires the partition chains straight to
-its scan ports. A partition chain lies behind one clock gate. The top's chain on clk also takes the flops
-behind the dispatch queue and channel gates, which test_mode holds open and the top's tree clocks together
-with its free registers. No chain therefore needs a lockup latch.
+its scan ports. A partition chain lies behind the partition's clock gate. In the engine it also takes the
+flops behind the register gates, which scan_en holds open in shift and the engine's tree clocks together with
+its free registers. The top's chain on clk also takes the flops behind the dispatch queue and channel gates,
+which test_mode holds open and the top's tree clocks together with its free registers. No chain therefore
+needs a lockup latch.
 
 ==========================  ===========  =================================================================
 scan_in, scan_out bits      Level        Flops

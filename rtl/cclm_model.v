@@ -1,6 +1,7 @@
 // CCLM model derivation from four neighbouring luma and chroma pairs.
 module cclm_model (
     input  wire        clk,
+    input  wire        test_enable,
     input  wire        rst_n,
 
     input  wire        start,
@@ -112,14 +113,21 @@ module cclm_model (
         end
     end
 
-    always @(posedge clk) begin
-        if (take_pick) begin
-            held_left  <= pick_left;
-            held_first <= pick_first;
-            held_luma  <= pick_luma;
-            held_cb    <= pick_cb;
-            held_cr    <= pick_cr;
-        end
+    wire held_clk;
+
+    pitaya_clock_gate u_cg_held (
+        .clk         (clk),
+        .enable      (take_pick),
+        .test_enable (test_enable),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_left  <= pick_left;
+        held_first <= pick_first;
+        held_luma  <= pick_luma;
+        held_cb    <= pick_cb;
+        held_cr    <= pick_cr;
     end
 
     // NEIGHBOUR DOWN-SAMPLING
@@ -250,13 +258,20 @@ module cclm_model (
     reg [19:0] maximum_chroma;                     // {cr, cb}
     reg [19:0] minimum_chroma;
 
-    always @(posedge clk) begin
-        if (step[3]) begin
-            maximum_luma   <= maximum_sum_luma[10:1];
-            minimum_luma   <= minimum_sum_luma[10:1];
-            maximum_chroma <= {maximum_sum_cr[10:1], maximum_sum_cb[10:1]};
-            minimum_chroma <= {minimum_sum_cr[10:1], minimum_sum_cb[10:1]};
-        end
+    wire averages_clk;
+
+    pitaya_clock_gate u_cg_averages (
+        .clk         (clk),
+        .enable      (step[3]),
+        .test_enable (test_enable),
+        .gated_clk   (averages_clk)
+    );
+
+    always @(posedge averages_clk) begin
+        maximum_luma   <= maximum_sum_luma[10:1];
+        minimum_luma   <= minimum_sum_luma[10:1];
+        maximum_chroma <= {maximum_sum_cr[10:1], maximum_sum_cb[10:1]};
+        minimum_chroma <= {minimum_sum_cr[10:1], minimum_sum_cb[10:1]};
     end
 
     // LUMA RANGE

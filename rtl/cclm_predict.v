@@ -1,6 +1,7 @@
 // CCLM chroma predictor, CCLM_LANES lanes in Cb and Cr pairs.
 module cclm_predict (
     clk,
+    test_enable,
     rst_n,
     start,
     size_code,
@@ -32,6 +33,7 @@ module cclm_predict (
     localparam WIDTH = 10 * CCLM_LANES;
 
     input  wire              clk;
+    input  wire              test_enable;
     input  wire              rst_n;
 
     input  wire              start;
@@ -78,12 +80,21 @@ module cclm_predict (
         end
     end
 
-    always @(posedge clk) begin
-        if (busy & model_valid & ~model_taken) begin
-            alpha <= {alpha_cr, alpha_cb};
-            beta  <= {beta_cr, beta_cb};
-            shift <= {shift_cr, shift_cb};
-        end
+    wire model_load = busy & model_valid & ~model_taken;
+
+    wire model_clk;
+
+    pitaya_clock_gate u_cg_model (
+        .clk         (clk),
+        .enable      (model_load),
+        .test_enable (test_enable),
+        .gated_clk   (model_clk)
+    );
+
+    always @(posedge model_clk) begin
+        alpha <= {alpha_cr, alpha_cb};
+        beta  <= {beta_cr, beta_cb};
+        shift <= {shift_cr, shift_cb};
     end
 
     // READ ISSUE
@@ -186,11 +197,18 @@ module cclm_predict (
     reg [PAIRS-1:0] stage2_mask;
     reg             stage2_last;
 
-    always @(posedge clk) begin
-        if (stage1_valid) begin
-            stage2_mask <= stage1_mask;
-            stage2_last <= stage1_last;
-        end
+    wire lanes_clk;
+
+    pitaya_clock_gate u_cg_lanes (
+        .clk         (clk),
+        .enable      (stage1_valid),
+        .test_enable (test_enable),
+        .gated_clk   (lanes_clk)
+    );
+
+    always @(posedge lanes_clk) begin
+        stage2_mask <= stage1_mask;
+        stage2_last <= stage1_last;
     end
 
     wire [WIDTH-1:0] result;
@@ -207,10 +225,8 @@ module cclm_predict (
             reg signed [14:0]  product;
 
             // lane product
-            always @(posedge clk) begin
-                if (stage1_valid) begin
-                    product <= $signed({1'b0, sample}) * lane_alpha;
-                end
+            always @(posedge lanes_clk) begin
+                product <= $signed({1'b0, sample}) * lane_alpha;
             end
 
             // shift, offset and clip
@@ -237,10 +253,10 @@ module cclm_predict (
     // OUTPUT BUFFER
     // Four entries behind the output register cover the three stages in flight
     // plus one, so a read is issued without looking at chr_ready.
-    reg [WIDTH-1:0] buffer_data [0:3];
-    reg [3:0]       buffer_last;
-    reg [1:0]       buffer_head;
-    reg [1:0]       buffer_tail;
+    wire [WIDTH-1:0] buffer_data [0:3];
+    wire [3:0]       buffer_last;
+    reg  [1:0]       buffer_head;
+    reg  [1:0]       buffer_tail;
 
     wire pop         = chr_valid & chr_ready;
     wire refill      = ~chr_valid | chr_ready;
@@ -271,12 +287,30 @@ module cclm_predict (
         end
     end
 
-    always @(posedge clk) begin
-        if (push) begin
-            buffer_data[buffer_tail] <= result;
-            buffer_last[buffer_tail] <= stage2_last;
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+            wire entry_clk;
+
+            pitaya_clock_gate u_cg_entry (
+                .clk         (clk),
+                .enable      (push & (buffer_tail == entry)),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            reg [WIDTH-1:0] data;
+            reg             last;
+
+            always @(posedge entry_clk) begin
+                data <= result;
+                last <= stage2_last;
+            end
+
+            assign buffer_data[entry] = data;
+            assign buffer_last[entry] = last;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -1,6 +1,7 @@
 // Engine controller that sequences the blocks of a CTU row and runs the store, gather and write-back traffic.
 module engine_ctrl (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         rst_n,
 
     input  wire         cmd_valid,
@@ -131,9 +132,19 @@ module engine_ctrl (
         end else if (command_pop) begin
             command_head <= command_next;
         end
-        if (command_take) begin
-            command_next <= cmd_data;
-        end
+    end
+
+    wire command_next_clk;
+
+    pitaya_clock_gate u_cg_command_next (
+        .clk         (clk),
+        .enable      (command_take),
+        .test_enable (test_enable),
+        .gated_clk   (command_next_clk)
+    );
+
+    always @(posedge command_next_clk) begin
+        command_next <= cmd_data;
     end
 
     wire [1:0] command_count_next = command_count + {1'b0, command_take} - {1'b0, command_pop};
@@ -419,13 +430,36 @@ module engine_ctrl (
     wire [39:0] corner_from_read = {store_read_data[9:0], store_read_data[59:50], store_read_data[109:100], store_read_data[159:150]};
     wire        capture_return   = store_read_valid & (store_read_tag[6:4] == OWNER_CAPTURE);
 
+    wire corner_next_load = capture_return & ~store_read_tag[0];
+    wire corner_row_load  = capture_return & store_read_tag[0];
+
+    wire corner_next_clk;
+
+    pitaya_clock_gate u_cg_corner_next (
+        .clk         (clk),
+        .enable      (corner_next_load),
+        .test_enable (test_enable),
+        .gated_clk   (corner_next_clk)
+    );
+
+    wire corner_row_clk;
+
+    pitaya_clock_gate u_cg_corner_row (
+        .clk         (clk),
+        .enable      (corner_row_load),
+        .test_enable (test_enable),
+        .gated_clk   (corner_row_clk)
+    );
+
+    always @(posedge corner_next_clk) begin
+        corner_next <= corner_from_read;
+    end
+
+    always @(posedge corner_row_clk) begin
+        corner_row <= corner_from_read;
+    end
+
     always @(posedge clk) begin
-        if (capture_return && !store_read_tag[0]) begin
-            corner_next <= corner_from_read;
-        end
-        if (capture_return && store_read_tag[0]) begin
-            corner_row <= corner_from_read;
-        end
         if (state == ST_DONE && block_top) begin
             corner_top <= ref_above_last;
         end
@@ -469,9 +503,19 @@ module engine_ctrl (
         end else if (rec_pop) begin
             rec_head <= rec_next;
         end
-        if (rec_take) begin
-            rec_next <= {rec_last, rec_data};
-        end
+    end
+
+    wire rec_next_clk;
+
+    pitaya_clock_gate u_cg_rec_next (
+        .clk         (clk),
+        .enable      (rec_take),
+        .test_enable (test_enable),
+        .gated_clk   (rec_next_clk)
+    );
+
+    always @(posedge rec_next_clk) begin
+        rec_next <= {rec_last, rec_data};
     end
 
     wire [1:0] rec_count_next   = rec_count + {1'b0, rec_take} - {1'b0, rec_pop};
@@ -786,15 +830,24 @@ module engine_ctrl (
         end
     end
 
-    always @(posedge clk) begin
-        if (state == ST_REF && ref_reads_issued) begin
-            pick_side_left       <= plan_left;
-            pick_side_first      <= plan_first;
-            pick_luma_lane       <= plan_lane;
-            pick_luma_word       <= plan_word;
-            pick_chroma_position <= plan_chroma_position;
-            pick_chroma_lane     <= plan_chroma_lane;
-        end
+    wire plan_load = (state == ST_REF) & ref_reads_issued;
+
+    wire plan_clk;
+
+    pitaya_clock_gate u_cg_plan (
+        .clk         (clk),
+        .enable      (plan_load),
+        .test_enable (test_enable),
+        .gated_clk   (plan_clk)
+    );
+
+    always @(posedge plan_clk) begin
+        pick_side_left       <= plan_left;
+        pick_side_first      <= plan_first;
+        pick_luma_lane       <= plan_lane;
+        pick_luma_word       <= plan_word;
+        pick_chroma_position <= plan_chroma_position;
+        pick_chroma_lane     <= plan_chroma_lane;
     end
 
     reg  [1:0] fetch_pick;
@@ -898,13 +951,33 @@ module engine_ctrl (
         end
     end
 
-    always @(posedge clk) begin
-        if (fetch_return && return_read == 2'd0) begin
-            first_kept <= {store_read_data[159:150], store_read_data[119:110], store_read_data[79:30]};
-        end
-        if (fetch_return && return_read == 2'd1) begin
-            second_kept <= store_read_data[159:40];
-        end
+    wire first_kept_load  = fetch_return & (return_read == 2'd0);
+    wire second_kept_load = fetch_return & (return_read == 2'd1);
+
+    wire first_kept_clk;
+
+    pitaya_clock_gate u_cg_first_kept (
+        .clk         (clk),
+        .enable      (first_kept_load),
+        .test_enable (test_enable),
+        .gated_clk   (first_kept_clk)
+    );
+
+    wire second_kept_clk;
+
+    pitaya_clock_gate u_cg_second_kept (
+        .clk         (clk),
+        .enable      (second_kept_load),
+        .test_enable (test_enable),
+        .gated_clk   (second_kept_clk)
+    );
+
+    always @(posedge first_kept_clk) begin
+        first_kept <= {store_read_data[159:150], store_read_data[119:110], store_read_data[79:30]};
+    end
+
+    always @(posedge second_kept_clk) begin
+        second_kept <= store_read_data[159:40];
     end
 
     always @(posedge clk) begin
@@ -915,14 +988,23 @@ module engine_ctrl (
         end
     end
 
-    always @(posedge clk) begin
-        if (fetch_return && return_read == 2'd2) begin
-            pick_left  <= return_left;
-            pick_first <= pick_side_first[return_pick];
-            pick_luma  <= window_taps;
-            pick_cb    <= store_read_data[10 * chroma_lane +: 10];
-            pick_cr    <= store_read_data[10 * chroma_lane + 10 +: 10];
-        end
+    wire pick_load = fetch_return & (return_read == 2'd2);
+
+    wire pick_clk;
+
+    pitaya_clock_gate u_cg_pick (
+        .clk         (clk),
+        .enable      (pick_load),
+        .test_enable (test_enable),
+        .gated_clk   (pick_clk)
+    );
+
+    always @(posedge pick_clk) begin
+        pick_left  <= return_left;
+        pick_first <= pick_side_first[return_pick];
+        pick_luma  <= window_taps;
+        pick_cb    <= store_read_data[10 * chroma_lane +: 10];
+        pick_cr    <= store_read_data[10 * chroma_lane + 10 +: 10];
     end
 
     assign unit_start         = start_units;
@@ -1029,18 +1111,51 @@ module engine_ctrl (
             wb_read_last   <= wb_chroma & wb_component_end;
             wb_read_column <= wb_column;
         end
-        if (wb_return) begin
-            wb_stage_word   <= {1'b0, wb_read_word} + (wb_read_chroma ? CHROMA_WORD_BASE : 11'd0);
-            wb_stage_data   <= wb_merged;
-            wb_stage_last   <= wb_read_last;
-            wb_stage_column <= wb_read_column;
-        end
-        if (wb_return && !wb_read_chroma) begin
-            tail_luma <= wb_merged[79:0];
-        end
-        if (wb_return && wb_read_chroma) begin
-            tail_chroma <= wb_merged[79:0];
-        end
+    end
+
+    wire tail_luma_load   = wb_return & ~wb_read_chroma;
+    wire tail_chroma_load = wb_return & wb_read_chroma;
+
+    wire wb_stage_clk;
+
+    pitaya_clock_gate u_cg_wb_stage (
+        .clk         (clk),
+        .enable      (wb_return),
+        .test_enable (test_enable),
+        .gated_clk   (wb_stage_clk)
+    );
+
+    wire tail_luma_clk;
+
+    pitaya_clock_gate u_cg_tail_luma (
+        .clk         (clk),
+        .enable      (tail_luma_load),
+        .test_enable (test_enable),
+        .gated_clk   (tail_luma_clk)
+    );
+
+    wire tail_chroma_clk;
+
+    pitaya_clock_gate u_cg_tail_chroma (
+        .clk         (clk),
+        .enable      (tail_chroma_load),
+        .test_enable (test_enable),
+        .gated_clk   (tail_chroma_clk)
+    );
+
+    always @(posedge wb_stage_clk) begin
+        wb_stage_word   <= {1'b0, wb_read_word} + (wb_read_chroma ? CHROMA_WORD_BASE : 11'd0);
+        wb_stage_data   <= wb_merged;
+        wb_stage_last   <= wb_read_last;
+        wb_stage_column <= wb_read_column;
+    end
+
+    always @(posedge tail_luma_clk) begin
+        tail_luma <= wb_merged[79:0];
+    end
+
+    always @(posedge tail_chroma_clk) begin
+        tail_chroma <= wb_merged[79:0];
     end
 
     // GATHER
@@ -1138,12 +1253,19 @@ module engine_ctrl (
         end
     end
 
-    always @(posedge clk) begin
-        if (slot) begin
-            lb_req_word   <= choose_wb ? wb_stage_word : gather_word;
-            lb_req_offset <= choose_wb ? 4'd0 : gather_offset;
-            lb_req_data   <= wb_stage_data;
-        end
+    wire lb_request_clk;
+
+    pitaya_clock_gate u_cg_lb_request (
+        .clk         (clk),
+        .enable      (slot),
+        .test_enable (test_enable),
+        .gated_clk   (lb_request_clk)
+    );
+
+    always @(posedge lb_request_clk) begin
+        lb_req_word   <= choose_wb ? wb_stage_word : gather_word;
+        lb_req_offset <= choose_wb ? 4'd0 : gather_offset;
+        lb_req_data   <= wb_stage_data;
     end
 
     // STORE ARBITRATION

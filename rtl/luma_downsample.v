@@ -1,6 +1,7 @@
 // Luma down-sampler for CCLM, filling the four down-sampled luma banks.
 module luma_downsample (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         rst_n,
 
     input  wire         start,
@@ -136,19 +137,26 @@ module luma_downsample (
         end
     end
 
-    always @(posedge clk) begin
-        if (accept) begin
-            a_data          <= luma_data;
-            a_produce       <= produce;
-            a_segment_first <= (segment == 2'd0);
-            a_segment       <= segment;
-            a_row_odd       <= row[0];
-            a_row_zero      <= (row == 6'd0);
-            a_word          <= accept_word;
-            a_offset        <= accept_offset;
-            a_count_4       <= count_4;
-            a_last          <= (beats_left == 9'd1);
-        end
+    wire beat_clk;
+
+    pitaya_clock_gate u_cg_beat (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (test_enable),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        a_data          <= luma_data;
+        a_produce       <= produce;
+        a_segment_first <= (segment == 2'd0);
+        a_segment       <= segment;
+        a_row_odd       <= row[0];
+        a_row_zero      <= (row == 6'd0);
+        a_word          <= accept_word;
+        a_offset        <= accept_offset;
+        a_count_4       <= count_4;
+        a_last          <= (beats_left == 9'd1);
     end
 
     // STAGE B: FILTERS
@@ -261,14 +269,23 @@ module luma_downsample (
         end
     end
 
-    always @(posedge clk) begin
-        if (a_valid & a_produce) begin
-            b_samples <= filtered;
-            b_word    <= a_word;
-            b_offset  <= a_offset;
-            b_count_4 <= a_count_4;
-            b_last    <= a_last;
-        end
+    wire samples_load = a_valid & a_produce;
+
+    wire samples_clk;
+
+    pitaya_clock_gate u_cg_samples (
+        .clk         (clk),
+        .enable      (samples_load),
+        .test_enable (test_enable),
+        .gated_clk   (samples_clk)
+    );
+
+    always @(posedge samples_clk) begin
+        b_samples <= filtered;
+        b_word    <= a_word;
+        b_offset  <= a_offset;
+        b_count_4 <= a_count_4;
+        b_last    <= a_last;
     end
 
     // STAGE C: BANK WRITE

@@ -1,6 +1,7 @@
 // Neighbour store of four SRAM banks, read and written as 16-sample windows.
 module nbr_store (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         rst_n,
 
     input  wire         request_valid,
@@ -39,18 +40,25 @@ module nbr_store (
         end
     end
 
-    always @(posedge clk) begin
-        if (request_valid) begin
-            write_q     <= request_write;
-            diagonal_q  <= request_diagonal;
-            reverse_q   <= request_reverse;
-            line_low_q  <= request_line_low;
-            line_high_q <= request_line_high;
-            position_q  <= request_position;
-            mask_q      <= request_mask;
-            data_q      <= request_data;
-            tag_q       <= request_tag;
-        end
+    wire request_clk;
+
+    pitaya_clock_gate u_cg_request (
+        .clk         (clk),
+        .enable      (request_valid),
+        .test_enable (test_enable),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        write_q     <= request_write;
+        diagonal_q  <= request_diagonal;
+        reverse_q   <= request_reverse;
+        line_low_q  <= request_line_low;
+        line_high_q <= request_line_high;
+        position_q  <= request_position;
+        mask_q      <= request_mask;
+        data_q      <= request_data;
+        tag_q       <= request_tag;
     end
 
     // BANK ROTATION

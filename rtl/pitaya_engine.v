@@ -112,10 +112,17 @@ module pitaya_engine (
         end
     end
 
-    always @(posedge clk) begin
-        if (lb_rsp_valid) begin
-            response_data <= lb_rsp_data;
-        end
+    wire response_clk;
+
+    pitaya_clock_gate u_cg_response (
+        .clk         (clk),
+        .enable      (lb_rsp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        response_data <= lb_rsp_data;
     end
 
     // GATHER LATENCY
@@ -149,6 +156,7 @@ module pitaya_engine (
 
     nbr_store u_nbr (
         .clk               (clk),
+        .test_enable       (scan_en),
         .rst_n             (reset_n),
         .request_valid     (store_request_valid),
         .request_write     (store_request_write),
@@ -191,6 +199,7 @@ module pitaya_engine (
 
     ref_builder u_ref (
         .clk             (clk),
+        .test_enable     (scan_en),
         .rst_n           (reset_n),
         .start           (ref_start),
         .size_code       (ref_size_code),
@@ -258,6 +267,7 @@ module pitaya_engine (
 
     luma_downsample u_ds (
         .clk               (clk),
+        .test_enable       (scan_en),
         .rst_n             (reset_n),
         .start             (unit_start),
         .size_code         (unit_size_code),
@@ -277,6 +287,7 @@ module pitaya_engine (
 
     cclm_model u_model (
         .clk           (clk),
+        .test_enable   (scan_en),
         .rst_n         (reset_n),
         .start         (unit_start),
         .chroma_format (unit_chroma_format),
@@ -301,6 +312,7 @@ module pitaya_engine (
 
     cclm_predict u_pred (
         .clk               (clk),
+        .test_enable       (scan_en),
         .rst_n             (reset_n),
         .start             (unit_start),
         .size_code         (unit_size_code),
@@ -329,6 +341,7 @@ module pitaya_engine (
     // CONTROLLER
     engine_ctrl u_ctrl (
         .clk                     (clk),
+        .test_enable             (scan_en),
         .rst_n                   (reset_n),
         .cmd_valid               (cmd_valid),
         .cmd_data                (cmd_data),

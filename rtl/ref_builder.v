@@ -1,6 +1,7 @@
 // Reference array builder, streaming 16 substituted and filtered samples a cycle from the neighbour store.
 module ref_builder (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         rst_n,
 
     input  wire         start,
@@ -53,18 +54,25 @@ module ref_builder (
     reg [3:0] block_above_high;
     reg [5:0] block_above_base;
 
-    always @(posedge clk) begin
-        if (start) begin
-            block_size_code  <= size_code;
-            block_filter     <= filter_enable;
-            block_available  <= available;
-            block_corner     <= corner;
-            block_left_line  <= left_line;
-            block_left_base  <= left_base;
-            block_above_low  <= above_line_low;
-            block_above_high <= above_line_high;
-            block_above_base <= above_base;
-        end
+    wire block_clk;
+
+    pitaya_clock_gate u_cg_block (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (test_enable),
+        .gated_clk   (block_clk)
+    );
+
+    always @(posedge block_clk) begin
+        block_size_code  <= size_code;
+        block_filter     <= filter_enable;
+        block_available  <= available;
+        block_corner     <= corner;
+        block_left_line  <= left_line;
+        block_left_base  <= left_base;
+        block_above_low  <= above_line_low;
+        block_above_high <= above_line_high;
+        block_above_base <= above_base;
     end
 
     wire avail_left_below  = block_available[0];
@@ -218,15 +226,27 @@ module ref_builder (
         if (return_left & return_final) begin
             left_zero <= size_4 ? return_data[79:70] : return_data[159:150];
         end
-        if (return_left & size_4) begin
-            left_short <= substituted[79:0];
-        end
         if (return_above) begin
             carry <= size_4 ? substituted[79:70] : substituted[159:150];
         end
         if (return_above & above_end_window) begin
             above_end <= size_4 ? return_data[39:30] : (size_8 ? return_data[79:70] : return_data[159:150]);
         end
+    end
+
+    wire left_short_load = return_left & size_4;
+
+    wire left_short_clk;
+
+    pitaya_clock_gate u_cg_left_short (
+        .clk         (clk),
+        .enable      (left_short_load),
+        .test_enable (test_enable),
+        .gated_clk   (left_short_clk)
+    );
+
+    always @(posedge left_short_clk) begin
+        left_short <= substituted[79:0];
     end
 
     always @(posedge clk) begin
@@ -305,13 +325,20 @@ module ref_builder (
         end
     end
 
-    always @(posedge clk) begin
-        if (emit_valid) begin
-            held_data       <= emit_data;
-            held_first      <= emit_first;
-            held_last       <= emit_last;
-            previous_sample <= held_data[159:150];
-        end
+    wire held_clk;
+
+    pitaya_clock_gate u_cg_held (
+        .clk         (clk),
+        .enable      (emit_valid),
+        .test_enable (test_enable),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_data       <= emit_data;
+        held_first      <= emit_first;
+        held_last       <= emit_last;
+        previous_sample <= held_data[159:150];
     end
 
     // OUTPUT QUEUE

@@ -348,6 +348,19 @@ proc storage_gate {source} {
     expr {[string match u_dispatch.u_cg_queue.* $source] || [string match u_channel.*u_cg_* [string map {\\ {}} $source]]}
 }
 
+# The engine's register gates are open whenever scan_en is high, so a chain
+# may take their flops: each such gate counts as the source that clocks it.
+proc through_register_gate {source} {
+    set inst [[ord::get_db_block] findInst $source]
+    if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+        return $source
+    }
+    if {[source_of [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        return $source
+    }
+    clock_source $inst
+}
+
 set scan_flops {}
 set successor {}
 foreach inst [$block getInsts] {
@@ -393,6 +406,9 @@ foreach index [dict get $target chains] {
     set own_sources [dict keys $sources]
     if {$level eq "pitaya_top"} {
         set own_sources [lmap source $own_sources {expr {[storage_gate $source] ? [continue] : $source}}]
+    }
+    if {$level eq "pitaya_engine"} {
+        set own_sources [lsort -unique [lmap source $own_sources {through_register_gate $source}]]
     }
     if {[llength $own_sources] != 1} {
         lappend chain_faults "chain $index has clock sources [dict keys $sources]"

@@ -1,7 +1,8 @@
 # Chains are stitched by location after the first global placement: each
 # chain takes its flops in nearest-neighbour order, from the edge where its
-# scan ports lie. A chain holds the flops of one clock gate only, so it needs
-# no lockup latch. SDFH has QN alone, so every stage inverts.
+# scan ports lie. A partition chain lies behind its partition's gate, and
+# the engine's register gates are open in shift, so no chain needs a lockup
+# latch. SDFH has QN alone, so every stage inverts.
 
 set block [ord::get_db_block]
 
