@@ -27,8 +27,8 @@ the outline before the area recovery: 273.564 x 382.59 um for the top, 161.676 x
 ==============  ===================  ===========  =================  ===========
 Level           Die                  Core margin  Top routing layer  Supply pins
 ==============  ===================  ===========  =================  ===========
-pitaya_top      271.728 x 380.43 um  0.54 um      M7                 M7
-pitaya_engine   159.84 x 85.32 um    1.08 um      M6                 M6
+pitaya_top      267.732 x 375.03 um  0.54 um      M7                 M7
+pitaya_engine   155.844 x 83.97 um   1.08 um      M6                 M6
 pitaya_linebuf  91.80 x 291.06 um    1.08 um      M6                 M6
 ==============  ===================  ===========  =================  ===========
 

@@ -722,8 +722,9 @@ Sizes. Utilisation counts cells, taps and macros over the core, fill aside, and 
 target on the routed database: 54% in the engine, 46% in the line buffer. The floorplan is derived from
 routed areas. Release 1.3's outline came from the routed databases at six lanes of 2866c94 (run record Closure
 at the outline: engine 161.676 x 85.86 um, line buffer 91.80 x 293.22 um, top 273.564 x 382.59 um). After the
-area recovery it is derived again from the routed databases of trial T8 (run record Area recovery), whose
-settings are those of the working tree on the old outline. A partition's core keeps 1.08 um (four rows) from
+area recovery it is derived again, the line buffer from the routed database of trial T8 and the engine from
+that of trial G2, which has the engine's register gates (run record Area recovery). Both trials ran with the
+working tree's settings on the outline before. A partition's core keeps 1.08 um (four rows) from
 its die edge for the pins. Die widths are whole sites (0.054 um) and heights whole rows (0.27 um).
 
 .. list-table::
@@ -734,8 +735,8 @@ its die edge for the pins. Die widths are whole sites (0.054 um) and heights who
      - engine
      - line buffer
      - top
-   * - routed area, trial T8
-     - 7,080.6 um2
+   * - routed area, trials G2 and T8
+     - 6,763.6 um2
      - 11,905.4 um2
      -
    * - of which macros
@@ -747,19 +748,19 @@ its die edge for the pins. Die widths are whole sites (0.054 um) and heights who
      - 46%
      -
    * - core needed
-     - 13,112 um2
+     - 12,525 um2
      - 25,881 um2
      -
    * - core chosen
-     - 157.68 x 83.16 um (13,112.7 um2)
+     - 153.684 x 81.81 um (12,572.9 um2)
      - 89.64 x 288.90 um (25,897.0 um2)
-     - 271.188 x 379.89 um
+     - 267.192 x 374.49 um
    * - die
-     - 159.84 x 85.32 um
+     - 155.844 x 83.97 um
      - 91.80 x 291.06 um
-     - 271.728 x 380.43 um (103,375 um2)
-   * - routed on this floorplan, run C2
-     - 53.95%
+     - 267.732 x 375.03 um (100,408 um2)
+   * - routed on this floorplan, run C3
+     - 53.94%
      - 45.95%
      -
 
@@ -773,11 +774,12 @@ engines and three 12 um channels with a halo at each end. So
 * width = engine width + 111.888 um,
 * height = 4 x engine height + 39.15 um,
 
-and a 1.4:1 outline asks for an engine die of height = 0.35 x width + 29.37 um. With a core of 13,112 um2
-that gives an engine of 159.84 x 85.32 um (2,960 sites by 316 rows) and an outline of 271.728 x 380.43 um
-(5,032 sites by 1,409 rows, 1.400:1), 103,375 um2 against release 1.3's 104,663 um2. The line buffer takes
-291.06 um of the east column from the south, which leaves 91.8 x 87.3 um north of it for dispatch, the
-tracker, merge and the registers. That region is what the aspect ratio and the engine column leave, not what
+and a 1.4:1 outline asks for an engine die of height = 0.35 x width + 29.37 um. The height comes in whole
+rows, so the width that needs 311 rows and gives the outline nearest 1.4:1 with a core of at least
+12,525 um2 is taken. That gives an engine of 155.844 x 83.97 um (2,886 sites by 311 rows) and an outline of
+267.732 x 375.03 um (4,958 sites by 1,389 rows, 1.401:1), 100,408 um2 against release 1.3's 104,663 um2.
+The line buffer takes 291.06 um of the east column from the south, which leaves 91.8 x 81.9 um north of it
+for dispatch, the tracker, merge and the registers. That region is what the aspect ratio and the engine column leave, not what
 it holds: the top's own cells take about 2,150 um2 and also use the channel and the strip, and a lower
 outline would leave the 1.4:1 rectangle. Partitions with M4 pins are placed on the 0.048 um tracks, so the
 engines are spaced by a whole number of tracks, rounded down: the channels between engines come out at

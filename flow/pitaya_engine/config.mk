@@ -22,8 +22,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../scripts/partition_rc.tcl
 
 # FLOORPLAN
-export DIE_AREA = 0 0 159.84 85.32
-export CORE_AREA = 1.08 1.08 158.76 84.24
+export DIE_AREA = 0 0 155.844 83.97
+export CORE_AREA = 1.08 1.08 154.764 82.89
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/engine_macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

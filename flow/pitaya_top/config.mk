@@ -37,8 +37,8 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../scripts/top_rc.tcl
 
 # FLOORPLAN
 export FASTROUTE_TCL = $(DESIGN_DIR)/../scripts/top_global_route_layers.tcl
-export DIE_AREA = 0 0 271.728 380.43
-export CORE_AREA = 0.54 0.54 271.188 379.89
+export DIE_AREA = 0 0 267.732 375.03
+export CORE_AREA = 0.54 0.54 267.192 374.49
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
