@@ -93,6 +93,15 @@ without_warnings constraints {
         set_input_delay -clock clk 0 [get_ports test_mode]
         set_false_path -hold -from [get_ports test_mode]
     }
+
+    # In shift, scan_en drives the test enables of the engines' register
+    # gates as well, so it is left free too, and shift times the D paths
+    # beside the scan paths. It stays high through a whole shift.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set_input_delay -clock clk 0 [get_ports scan_en]
+        set_false_path -hold -from [get_ports scan_en]
+    }
     check_setup -verbose
 }
 
