@@ -39,6 +39,17 @@ Runs
        checks, sign-off's slack and electrical checks on each level, the ECO rounds to 870 ps (``make
        eco-layout``), flat timing at 909 ps and the engine's equivalence check at placement
      - 21:46 to 22:05
+   * - G1, G2
+     - trials of the engine's register gates on C2's outline, ``make layout`` at 6 threads in the working
+       build: 22 gates (G1, every level, with sign-off's size, slack, electrical and clocks checks) and
+       27 gates (G2, the engine only)
+     - 22:47 to 23:15
+   * - C3
+     - ``make layout`` at 8 threads on the working tree with changes 1 to 6, the 27 register gates (change
+       8) and the outline derived again (change 9); the floorplan checks, sign-off's size, slack and
+       electrical checks on each level, the ECO rounds to 870 ps, the own checks and the whole sign-off of
+       each configuration
+     - from 23:17
 
 The tables of cells by unit and by kind are written by ``scripts/cell_account.py``, which reads the
 synthesised, placed and routed netlists and the synthesis run that keeps the units apart, sorts every routed
@@ -188,6 +199,24 @@ threads differ from those at 8 by a few hundred cells, so only runs at the same 
      - 3,853
      - 15,365
      -
+   * - G1
+     - C2 with 22 register gates in the engine, 6 threads
+     - 29,117
+     - 3,853
+     -
+     - 8
+   * - G2
+     - G1 with the five further groups that meet the rule (27 gates), 6 threads
+     - 28,265
+     -
+     -
+     - 8
+   * - C3
+     - 1 to 6 and 8 on the outline derived again (9), 8 threads
+     - 28,663
+     - 3,853
+     - 15,134
+     -
 
 1. ``GPL_KEEP_OVERFLOW = 0`` in each level's flow settings.
 2. Synthesis times with the constraints' derates (``tools/synth.tcl``).
@@ -203,6 +232,10 @@ threads differ from those at 8 by a few hundred cells, so only runs at the same 
    from SS to FF than the SRAM tree's long wires; balanced at FF it took 4 delay buffers and 369 hold
    buffers.
 7. The outline derived again from T8's routed areas (specification, section Floorplan).
+8. The engine's register gates (specification, section Clock gating): 27 gates from the project's wrapper
+   take the load gates off 2,583 registers that load one value under one enable.
+9. The outline derived again from G2's routed engine (6,763.6 um2): engine 155.844 x 83.97 um, top 267.732
+   x 375.03 um (specification, section Floorplan).
 
 **Why change 4.** With change 1 alone, the top lost setup on the paths from the die's ready inputs into the
 engines: C1's top read +10.2 in the flow's final report and +5.5 at sign-off (release 1.3: +29.1). Its worst
@@ -256,24 +289,129 @@ far from the decode in the north-east; the repair sized 6,538 cells and added 1,
 missed by 191 ps on 264 ends and took 278 buffers, and release 1.3's by 206 ps on 91 ends and took 65. So
 the top's placed count lies between about 13,900 and 15,400 with the same settings.
 
+Third attempt: the engine's register gates (G1, G2, C3)
+--------------------------------------------------------
+
+**Cause.** In C2's engine netlist 2,807 registers take D from an AO32 that holds them while their enable is
+low, and 2,553 of them sit in groups of 16 or more under one enable. Synthesis cannot infer clock gates
+while it keeps every register as written, so the gates are written in the RTL: the specification's section
+Clock gating gives the rule, the 27 groups (2,583 registers) and their enables, and the design review's
+DR-23 to DR-27 the faults that its review found before the build.
+
+**Gain.** The engine's synthesis falls from 27,939 to 24,689 cells and its placed count from 31,661 to
+28,663. The line buffer is unchanged and the top, on the smaller outline, places 15,134 cells. C3 places
+133,639 cells in all, 19,953 (13.0%) fewer than release 1.3 and below the aim of 138,000, on an outline of
+100,408 um2 (4.1% smaller).
+
+.. list-table:: The engine's placed cells by kind, C2 and C3 (``scripts/cell_account.py``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - kind
+     - C2
+     - C3
+     - change
+   * - synthesis, kept
+     - 27,507
+     - 24,345
+     - -3,162
+   * - port buffers and tie cells
+     - 907
+     - 924
+     - +17
+   * - clock tree (27 gates and their branches)
+     - 211
+     - 267
+     - +56
+   * - hold buffers
+     - 674
+     - 1,455
+     - +781
+   * - electrical repair
+     - 411
+     - 325
+     - -86
+   * - timing repair after placement
+     - 1,951
+     - 1,324
+     - -627
+   * - timing-driven placement
+     - 0
+     - 23
+     - +23
+   * - placed, all
+     - 31,661
+     - 28,663
+     - -2,998
+
+**Hold buffers.** The load gates were also hold delay: each stood in front of a D pin and loaded its
+register's QN, which slowed the register's own output. Without them the short paths into the gated
+registers and along the chains are faster at FF, and hold repair adds 781 buffers an engine. Probe P6
+(``scripts/probes/gated_hold_ends.tcl`` on C3's routed engine at FF) finds 765 of the 1,023 hold chains
+that end at a flop ending at a gated one (495 at SI, 270 at D). The clock is not the cause: it reaches the
+gated flops 2.9 ps after the free ones on average (84.4 against 81.5 ps, each group spread over 10 to 11
+ps), and on the shift paths that got buffers the capture clock comes 0.2 to 3.9 ps after the launch clock
+on average, by kind of path.
+
+**Timing.** At 909 ps every level has more setup and hold margin than in release 1.3.
+
+.. list-table:: Timing of C3 (sign-off's slack check, setup SS / hold FF)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - release 1.3
+     - C2
+     - C3
+   * - engine
+     - +21.4 / +9.1
+     - +24.5 / +13.6
+     - +27.1 / +12.7
+   * - line buffer
+     - +61.5 / +11.6
+     - +66.3 / +18.7
+     - +66.3 / +18.7
+   * - top
+     - +29.1 / +8.5
+     - +32.6 / +16.1
+     - +50.3 / +14.1
+
+Flat timing of C3 at 909 ps (``make flat-timing STAGE=final``): func at SS +35.13 setup and +34.03 hold,
+func at FF +13.48 hold; shift and capture pass. The first flat run failed in shift with 14,824
+unconstrained endpoints: the shift mode holds scan_en at 1, which holds the register gates' test enables,
+and the timer passes no clock edge through such a gate. The flat run now leaves scan_en free in shift, as
+it leaves test_mode free in the test modes, so shift times the D paths beside the scan paths.
+
+The ECO rounds to 870 ps on C3's databases: the engine's round starts at +2.3 and ends at +18.5 by its own
+timer with 79 of 31,372 instances changed (0.25%), and the top's ends at +30.4 with 76 of 21,476 (0.35%).
+The engine's round stopped short of its 25 ps aim on ``cmd_valid`` to ``u_ctrl.command_head``.
+
+**Function.** The testbench, the case generator and the model are unchanged. On the gated RTL the engine's
+bench, coverage and mutants pass (28 of 30 and 20 of 20 caught, as in release 1.3), and so do the top's
+(29 of 30 and 19 of 20, as in release 1.3). Branch coverage keeps the same two uncovered branches
+(``cclm_model.v`` line 343, else; ``engine_ctrl.v`` line 392, then). The 50 branches fewer in each count
+(575 of 577 in the engine against 625 of 627, 716 of 718 at the top against 766 of 768) are the load
+conditions that became gate enables, all of them covered before. Because the same two stay uncovered, the
+percentages fall slightly (99.65% against 99.68% in the engine, 99.72% against 99.74% at the top). The
+engine's placed netlist is proved equal to the RTL (``make eqcheck-pitaya_engine``, exit 0). The SLVT share
+rises from 11.3% to 15.4% of all cells (17.3% in the engine), under the 35% limit.
+
+Whole sign-off of C3, each configuration in turn at 6 jobs with ``--record`` (23:27 to 01:01 UTC):
+``pitaya_engine``, ``pitaya_linebuf``, ``pitaya_engine_eco`` and ``pitaya_linebuf_eco`` SIGNOFF PASS, and
+``pitaya_top`` SIGNOFF OPEN on ``ir`` alone. ``pitaya_top_eco`` failed its power and levels checks at
+first, because it reads the ECO partitions' reports from their default folders and these runs wrote
+elsewhere; run again beside them, both pass and ``ir`` stays open. The top's ``ir`` reads 1.74% (1.78% at
+870 ps) at ``u_engine0``, whose centre now lies 5.2 um from the nearest VDD strap (2.1 um in release 1.3);
+the own check ``top-ir`` gives VDD 0.595% and VSS 0.609% at 870 ps. Every own check passes at both clocks:
+flat func at 870 ps +14.12 setup at SS and +14.52 hold at FF, the ECO touching 0.25% of the engine's and
+0.36% of the top's instances, idle power 11.7% of full load (2.73 of 23.34 mW at 909 ps, against 8.8% of
+32.29 mW in release 1.3, since the gates lower the full load), SLVT 15.4%.
+
 Not done yet
 ------------
 
-- RTL changes: none made yet. The QN inverters follow from the kit's flops and the register policy, and
-  dispatch's FIFO depth is fixed by the architecture. The load gates are another matter: in C2's engine
-  netlist 2,807 registers take D from an AO32 that holds them when their enable is low, and grouped by that
-  enable, 2,553 of them sit in groups of 16 or more: the largest are u_ds.a_data (160 bits with its word and
-offset), u_ctrl.rec_next (160), the engine's response_data (160), u_ctrl.lb_req_data (120 with its word and
-offset), u_ctrl.second_kept (120), u_ref.entry (93 under one enable), u_ctrl.first_kept (70), the four
-u_pred.buffer_data words (50 each) and u_ds.g_pair's words (40 to 49 each). A
-  clock gate from the project's wrapper ahead of each such group would take the hold gate off every one of
-  its registers, some 2,500 cells an engine and about 10,000 in all, which would bring the total under the
-  aim. Synthesis cannot infer these gates while it keeps every register as written (its gating is not
-  offered beside that register policy), so this is an RTL change: the storage and its enables are written
-  into the specification, reviewed for faults (scan, the gates' test enable, the enables' timing to the
-  gates, hold behind a gated branch) and then built. It is the next attempt.
-- The aim of at most 138,000 placed cells: C2 stands at 145,862. What is left after changes 1 to 7 is
-  mostly logic (27,507 synthesised cells of an engine's 31,661), ports (779 port buffers an engine, 1,691 at
-  the top) and repair that the slacks ask for.
-- The top's setup repair after the tree, above.
-- The release run of both revisions on the new outline, and the own checks at both clocks.
+- The 781 hold buffers an engine that now stand where the load gates' delay was (above). Stitching each
+  gated group's flops together on the chains, or a lower hold margin on the shift paths, might take some of
+  them back. Neither was tried.
+- The engine's ECO round ends at +18.5 ps by its own timer, short of its 25 ps aim.
+- The release run of both revisions on this outline from a clean clone, and its record.
