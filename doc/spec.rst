@@ -1069,12 +1069,14 @@ pictures of one row and widths other than 3 and 4 CTUs are not modelled either.
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``2edcb89``, the last change that the first full pass called for (the storage
-clock gates of the top, DR-17, and the gated scan outputs, DR-18). Every level was then built from its
-sources, signed off whole and checked by our own scripts (run record "Second full pass"). A later RTL change
-needs a reason from a report, a review or a failing test, given in its commit and in a run record, and takes
-every level it touches through the flow and sign-off again. Layout scripts, constraints and testbenches are
-not frozen.
+The RTL is frozen from commit ``0ae6c6d``, the engine's register gates (section Clock gating), the one RTL
+change of the area recovery and its last RTL commit. The freeze before it was commit ``2edcb89``, the last
+change that the first full pass called for (the storage clock gates of the top, DR-17, and the gated scan
+outputs, DR-18). Every level is built from its sources and signed off whole in each release (run records
+Release 1.3 and Area recovery). A later RTL change needs a reason from a report, a review or a failing test,
+given in its commit and in a run record, and takes every level it touches through the flow and sign-off
+again. Layout scripts and constraints are not frozen. The testbenches, the case generator and the
+reference model are locked with the sign-off limits.
 
 Decisions
 ---------
