@@ -66,7 +66,7 @@ measure is checked by a script of our own, named in the last column.
        macro at 2 mW (estimates)
      - sign-off power grid at each level, IR sum script
    * - Size
-     - 153,592 placed cells at six lanes as measured (estimate about 118,000), and 40 SRAMs
+     - 133,639 placed cells at six lanes as measured in release 2.0 (estimate about 118,000), and 40 SRAMs
      - sign-off's placed cells at each level, summed in section Levels and units
 
 Levels and units
@@ -98,7 +98,7 @@ The engine is hardened once and placed four times. Each level has its own sign-o
 its module. The block holds 40 SRAMs, 32 in the engines and 8 in the line buffer.
 
 The sizes are measured at six lanes and replace the planned ones. They are sign-off's figures from release
-1.3 (commit ``b9934c2``, run record Release 1.3), in both revisions.
+2.0 (run record Release 2.0), in both revisions, after the area recovery (run record Area recovery).
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +111,24 @@ The sizes are measured at six lanes and replace the planned ones. They are sign-
      - Placed cells, 870 ps
    * - engine, each of four
      - 22,000
-     - 29,060 (5,301)
-     - 33,343
-     - 33,366
+     - 24,685 (5,301)
+     - 28,663
+     - 28,686
    * - line buffer
      - 20,000
-     - 2,824 (450)
-     - 4,939
-     - 4,939
+     - 2,778 (450)
+     - 3,853
+     - 3,853
    * - top, own cells
      - 10,000
-     - 10,316 (2,895)
-     - 15,281
-     - 15,332
+     - 10,463 (2,895)
+     - 15,134
+     - 15,203
    * - whole design
      - about 118,000
-     - 129,380
-     - 153,592
-     - 153,735
+     - 111,981
+     - 133,639
+     - 133,800
 
 The two counts are taken at different points of the flow.
 
@@ -141,13 +141,17 @@ The two counts are taken at different points of the flow.
   and the SLVT share script prints the same total.
 
 Neither count includes macros, and the top's figures leave out the cells inside its partitions. The layout
-adds 4,283 cells to an engine, 2,115 to the line buffer and 4,965 to the top, most of them hold, repair and
-port buffers. The ECO to 870 ps adds 23 cells to each engine and 51 to the top, and the logic count, which is taken from the
-synthesised netlist, stays the same.
+adds 3,978 cells to an engine, 1,075 to the line buffer and 4,671 to the top. In the engine it inserts
+1,455 hold buffers, 1,324 cells of timing repair, 786 port buffers, 325 cells of electrical repair, 267 of
+the clock tree, 138 tie cells and 23 in placement, and repair takes out 344 synthesised cells. The run
+record Area recovery accounts for every level by kind. The ECO to 870 ps
+adds 23 cells to each engine and 69 to the top, and the logic count, which is taken from the synthesised
+netlist, stays the same.
 
 The requirements estimated 22,000 cells for an engine, 20,000 for the line buffer and 10,000 for the top,
-about 118,000 placed cells in all. The placed total is 30% above that estimate. The engine's logic came out
-1.3 times its estimate, mostly in engine_ctrl, ref_builder and luma_downsample. The line buffer makes one
+about 118,000 placed cells in all. The placed total is 13% above that estimate, after an area recovery
+that took 19,953 cells off release 1.3's 153,592. The engine's logic is 1.12 times its estimate, mostly in
+engine_ctrl, ref_builder and luma_downsample. The line buffer makes one
 access a cycle through one bank select and one rotate, so it needs far less logic than estimated, and its
 eight SRAMs set its size.
 
@@ -783,7 +787,7 @@ for dispatch, the tracker, merge and the registers. That region is what the aspe
 it holds: the top's own cells take about 2,150 um2 and also use the channel and the strip, and a lower
 outline would leave the 1.4:1 rectangle. Partitions with M4 pins are placed on the 0.048 um tracks, so the
 engines are spaced by a whole number of tracks, rounded down: the channels between engines come out at
-11.976 um and the one between the columns at 12 um.
+11.982 um and the one between the columns at 12 um.
 
 Macros. Every SRAM has its pins on its left edge on M4, so the macros stand in back-to-back pairs: the west
 one mirrored (MY) with its pins facing east, the east one in R0 facing west, and a spine of logic between
@@ -925,6 +929,8 @@ So no engine register is clocked before about 430 ps, and every other branch is 
 We aim at 480 ps at SS, which leaves room for the top's own register tree, whose figure on placement
 estimates runs up to 20 ps short of the extracted one. The insertion costs only the 5% derate on the part of
 a port path that two registers do not share.
+In release 2.0 the smaller engine's own tree takes 137 ps to its mean register arrival at SS, and sign-off
+reads the top's insertion (clk_reg) as 445.6 ps.
 
 Inputs have a minimum delay of 0, so hold at FF on the port paths is met by delay cells in the west strip,
 which keeps room for them.

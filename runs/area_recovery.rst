@@ -410,8 +410,11 @@ flat func at 870 ps +14.12 setup at SS and +14.52 hold at FF, the ECO touching 0
 Not done yet
 ------------
 
+The release run of these layout inputs from a clean clone gave C3's figures to the digit (run record
+Release 2.0). Left open:
+
+
 - The 781 hold buffers an engine that now stand where the load gates' delay was (above). Stitching each
   gated group's flops together on the chains, or a lower hold margin on the shift paths, might take some of
   them back. Neither was tried.
 - The engine's ECO round ends at +18.5 ps by its own timer, short of its 25 ps aim.
-- The release run of both revisions on this outline from a clean clone, and its record.

@@ -37,6 +37,11 @@ its figures. This page keeps what changed from one release to the next.
      - partitions PASS, top OPEN (``ir``), every own check passed, the full-width and 4:2:2 4x4 runs among
        them
      - Release 1.3
+   * - 2.0
+     - ``44aff1e``
+     - 2026-12-23, 01:08 to 03:12
+     - partitions PASS, top OPEN (``ir``), every own check passed; 133,639 placed cells on 100,408 um2
+     - Release 2.0
 
 Changes
 -------
@@ -69,8 +74,19 @@ Release 1.3 adds the bench runs ``wide`` and ``small422`` to sign-off's bench se
 - The top signs off at +36.2 ps of setup in func, where ``chr2_ready`` read +18.9 ps.
 - Flat timing fell from +14.84 ps to +8.69 ps in func, on a path inside engine 0.
 
+Release 2.0 recovers area (run records "Area recovery" and "Release 2.0"). The engine clocks 27 groups of
+data registers through gates of their own, synthesis times with the constraints' derates at high effort,
+three layout settings changed, and the outline is derived again. Against release 1.3:
+
+- 133,639 placed cells in place of 153,592 (-13.0%), on 100,408 um2 in place of 104,663 (-4.1%).
+- Setup at 909 ps rose at every level (engine +27.1, line buffer +66.3, top +50.3 ps) and flat func to
+  +35.13 ps; at 870 ps flat func rose to +14.12 ps. The top's worst hold rose from +8.5 to +14.1 ps.
+- Standard-cell power on the workload fell from 32.29 to 23.34 mW, and the idle share rose from 8.8% to
+  11.7%.
+
 The top's ``ir`` item stayed open in every release. Sign-off 1.6d, tried again on each release's
-databases, read the same 8.42 mV at ``u_engine0``.
+databases, read the same 8.42 mV at ``u_engine0`` up to release 1.3, and 12.2 mV on release 2.0's outline,
+where engine 0's centre lies farther from an M7 strap.
 
 Size figures
 ------------
@@ -80,8 +96,8 @@ synthesised logic, as the placed total. They gave 129,438 from the release run o
 release 1.1 on 129,380, the figure of releases 1.0 to 1.2. Sign-off's ``placed_cells``, added up over every
 instance, come to 153,871 at 909 ps and 154,041 at 870 ps in release 1.1 (the top 15,560 and 15,566), and
 to 153,592 and 153,756 in release 1.2 (the top 15,281 in both), and to 153,592 and 153,735 in release 1.3
-(the top 15,281 and 15,332). These were read from the reports of the two
-release runs. Release 1.0's reports were not read again. The sizes now stand in the specification, section
+(the top 15,281 and 15,332), and to 133,639 and 133,800 in release 2.0 (the top 15,134 and 15,203).
+These were read from the reports of the release runs. Release 1.0's reports were not read again. The sizes now stand in the specification, section
 Levels and units.
 
 CI on clean clones
@@ -129,3 +145,11 @@ CI on clean clones
      - 2026-12-22, 17:40 to 17:54
      - 4
      - release 1.3's records
+   * - ``77e09be``
+     - 2026-12-22, 22:03 to 22:26
+     - 4
+     - the area recovery's first changes and run C2
+   * - ``44aff1e``
+     - 2026-12-23, 01:08 to 01:23
+     - 4
+     - beside the release 2.0 run (15 minutes)

@@ -95,3 +95,11 @@ release_1_3_top,2026-12-22 15:35,pitaya_top,sign-off,29.1,0,8.5,6,0,2155.1,relea
 release_1_3_engine_eco,2026-12-22 16:18,pitaya_engine,sign-off 870 ps,14.3,0,12.2,,0,4755.7,release 1.3: SIGNOFF PASS pitaya_engine_eco (29 checks; record 24 of 24); round with the timer read as sign-off: 97 instances changed (0.27%); round +14.1 / +12.0
 release_1_3_linebuf_eco,2026-12-22 16:23,pitaya_linebuf,sign-off 870 ps,40.2,0,11.6,,0,626.5,release 1.3: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record 16 of 16)
 release_1_3_top_eco,2026-12-22 16:52,pitaya_top,sign-off 870 ps,36.2,0,8.5,,0,2160.0,release 1.3: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); round +36.3 against sign-off +36.2; 66 instances changed (0.30%); ECO own checks PASS: flat setup +8.69 hold +13.99; bench-netlist PASS; make signoff exit 0
+area_recovery_c3,2026-12-23 00:24,pitaya_engine,sign-off,27.1,0,12.7,,0,4322.2,run C3 (layout inputs of 6ea519f; 27 register gates; new outline): SIGNOFF PASS with --record; 28663 placed cells
+area_recovery_c3,2026-12-23 00:24,pitaya_top,sign-off,50.3,0,14.1,,0,2150.4,run C3: SIGNOFF OPEN (ir a tool row) with --record; 15134 placed cells; 133639 in all
+release_2_0_engine,2026-12-23 01:23,pitaya_engine,sign-off,27.1,0,12.7,,0,4322.2,release 2.0 (clean clone of 44aff1e): SIGNOFF PASS (28 checks; record 24 of 24); 28663 placed cells
+release_2_0_linebuf,2026-12-23 01:28,pitaya_linebuf,sign-off,66.3,0,18.7,,0,544.6,release 2.0: SIGNOFF PASS (28 checks; record 16 of 16); 3853 placed cells
+release_2_0_top,2026-12-23 01:54,pitaya_top,sign-off,50.3,0,14.1,,0,2150.4,release 2.0: SIGNOFF OPEN (29 passed; ir a tool row; record 25 of 25); clock latency 445.6 ps skew 46.7 ps at SS; own checks PASS at 909 ps; flat setup +35.13 hold +13.48; 133639 placed cells in all
+release_2_0_engine_eco,2026-12-23 02:24,pitaya_engine,sign-off 870 ps,18.8,0,14.1,,0,4324.4,release 2.0: SIGNOFF PASS pitaya_engine_eco (29 checks; record 24 of 24); 79 instances changed (0.25%); round +18.5
+release_2_0_linebuf_eco,2026-12-23 02:28,pitaya_linebuf,sign-off 870 ps,57.5,0,18.7,,0,544.6,release 2.0: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record 16 of 16)
+release_2_0_top_eco,2026-12-23 02:53,pitaya_top,sign-off 870 ps,30.5,0,14.0,,0,2155.6,release 2.0: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); ECO own checks PASS: flat setup +14.12 hold +14.52; top-ir VSS 0.609%; ir-sum VSS 1.398%; 76 instances changed (0.36%); make signoff exit 0
