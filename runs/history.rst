@@ -153,3 +153,7 @@ CI on clean clones
      - 2026-12-23, 01:08 to 01:23
      - 4
      - beside the release 2.0 run (15 minutes)
+   * - ``ee938a8``
+     - 2026-12-23, 03:15 to 03:29
+     - 4
+     - release 2.0's records
