@@ -80,6 +80,7 @@ requirement was eased.
      - medium
      - Lanes work in Cb and Cr pairs on one down-sampled sample. The stated rate holds while a block is
        predicted, and the sustained rate, bounded by the rec port, is reported. 6 to 12 lanes stay allowed.
+       Above eight lanes the 4:2:0 rate stays at the down-sampler's 8 samples a cycle, short of CCLM_LANES.
      - +test=workload (chroma samples a cycle while predicting and over whole coding units)
    * - DR-8
      - The engine and top shares of the ref0_data budget add up only if both sets of registers are clocked

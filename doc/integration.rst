@@ -94,7 +94,7 @@ clk           in   core clock, 909 ps in the base revision and 870 ps in the rai
                    in the test modes
 rst_n         in   core reset, active low
 reg_rst_n     in   register reset, active low
-s_axil_phase  out  high in the clk cycle that ends on a clk_reg rising edge
+s_axil_phase  out  in func, high in the clk cycle that ends on a clk_reg rising edge
 ============  ===  ==========================================================================
 
 clk is the only clock input. The register clock clk_reg is made inside the block by a clock gate (u_cg_reg)

@@ -188,7 +188,8 @@ ends on a clk_reg edge. During a joint reset (below) every clk edge is a clk_reg
 in every cycle. The master must take the phase from s_axil_phase and not from a count of its own.
 
 In the shift and capture modes (test_mode 1) every clock gate is held open, clk_reg equals clk, and clk runs
-at 10 ns.
+at 10 ns. s_axil_phase keeps alternating there and marks no clk_reg edge, and the AXI4-Lite port is not used
+in these modes.
 
 Resets
 ------
@@ -209,8 +210,10 @@ Core reset alone
   rst_n falls) until a new block produces output. Every partition clock gate is forced open, so an engine
   whose clock was stopped is reset too. The register domain keeps running. Registers keep their values, and
   PICTURES, COMMANDS, BLOCKS0 to BLOCKS3 and STATUS read 0 from the second clk edge after the synchronised
-  reset is asserted until work resumes. After a core reset the command stream starts again with a PICTURE
-  command, and the picture that was interrupted is not resumed.
+  reset is asserted. The counters stay at 0 until they count again. From the second clk edge after the
+  synchronised reset is released, STATUS shows the core again, and the gates that the reset held open close
+  after their idle cycles. After a core reset the command stream starts again with a PICTURE command, and the
+  picture that was interrupted is not resumed.
 
   cmd_ready and the rec{n}_ready ports follow two separate synchronisers of rst_n. When rst_n changes close
   to a clk edge, the two groups may fall or rise one edge apart, each within the window given above.
@@ -284,7 +287,8 @@ pictures.
 * A PICTURE command comes before the CTU commands of its picture and after every command of the previous
   picture.
 * Every row has W CTU commands, in column order from 0, and each is followed by exactly (128/S)^2 BLOCK
-  commands. The commands of one CTU are contiguous.
+  commands. The commands of one CTU are contiguous. NOP and opcodes 4 to 15 may stand anywhere, between
+  the commands of one CTU too.
 * For r > 0, every command for CTU (g, c) follows every command for CTU (g-1, min(c+1, W-1)). In a picture
   one CTU wide this keeps row g behind row g-1. Without it an engine could wait for a write-back whose
   commands are queued behind its own.
@@ -487,8 +491,8 @@ word aligned and address bits [1:0] are ignored.
    * - 0x010
      - STATUS
      - RO
-     - [3:0] engine busy, [7:4] engine clock gate open, [8] line buffer clock gate open, [9] dispatch holds
-       no command
+     - [3:0] engine busy, [7:4] engine clock gate enabled, [8] line buffer clock gate enabled, [9] dispatch
+       holds no command
      - core reset
    * - 0x014
      - ERROR
@@ -518,7 +522,9 @@ The counters lag the events that they count. COMMANDS counts a command at the cl
 accepts it on cmd. The engines' blk_done and pic_done pulses are registered where they enter merge, so
 BLOCKSn counts a block one cycle after engine n's blk_done pulse (at the second clk edge after the pulse
 rises). PICTURES counts a picture two cycles after pic_done (at the third edge), because the four engines'
-picture pulses are summed in a register of their own before the counter.
+picture pulses are summed in a register of their own before the counter. A block counts when engine n has
+stored its last rec beat. Its reference beats may still wait at ref{n}, and in the first block row of a CTU
+the store waits for the write-back of the previous CTU.
 
 AXI4-Lite behaviour:
 
@@ -559,7 +565,8 @@ At the ports this is seen as follows.
 * On a stopped engine rec{n}_ready rises no earlier than two cycles after the one in which rec{n}_valid
   rises, and never while the clock is stopped.
 * Stopping and restarting the clock changes no output value.
-* STATUS shows the gates. In the shift and capture modes every gate is open.
+* STATUS shows the tracker's gate enables, gate_override included. test_mode, which holds every gate open in
+  the shift and capture modes, is not shown.
 
 Where requests meet
 -------------------
@@ -575,8 +582,9 @@ Where requests meet
      - commands for different engines in one stream
      - Each engine has a FIFO of 8, behind a two-entry input stage. A command for a full FIFO waits in the
        stage, and every later command waits behind it. cmd_ready falls once a second command is taken
-       behind it, so after 10 commands for a stalled engine, and rises in the cycle after the engine frees an
-       entry. Commands reach each engine in stream order. How far the engines run apart is free.
+       behind it, so 10 commands after the engine stops taking commands, and rises in the cycle after the
+       engine frees an entry. An engine held at its outputs takes up to 3 commands beyond its running block
+       into its own queue first. Commands reach each engine in stream order. How far the engines run apart is free.
    * - Line-buffer range c
      - write-back of CTU c by row g, gathers of range c by row g+1
      - Row g+1 gathers range k only after row g has written back ranges 0 to k or has finished its row, so

@@ -155,12 +155,12 @@ engine_ctrl, ref_builder and luma_downsample. The line buffer makes one
 access a cycle through one bank select and one rotate, so it needs far less logic than estimated, and its
 eight SRAMs set its size.
 
-CCLM_LANES (even, 6 to 12) is the size parameter, chosen after the first synthesis so that the placed total
-comes nearest 118,000. No logic is added or removed to reach a size. In the lane trial (run record First
-synthesis) every accepted lane count overshoots. Global placement at eight lanes gave 150,390 cells, and the
-estimates for the other counts ran from 145,614 at six lanes to 158,037 at twelve. CCLM_LANES is therefore
-6. These trial counts were taken after global placement, before the clock tree and hold repair, so they are
-lower than routed counts of the same netlist.
+CCLM_LANES (even, 6 to 12, with the 4:2:0 rate held at 8 samples a cycle above 8 lanes) is the size parameter,
+chosen after the first synthesis so that the placed total comes nearest 118,000. No logic is added or removed
+to reach a size. In the lane trial (run record First synthesis) every accepted lane count overshoots. Global
+placement at eight lanes gave 150,390 cells, and the estimates for the other counts ran from 145,614 at six
+lanes to 158,037 at twelve. CCLM_LANES is therefore 6. These trial counts were taken after global placement,
+before the clock tree and hold repair, so they are lower than routed counts of the same netlist.
 
 Every SRAM sits behind a wrapper (pitaya_sram_128x64, pitaya_rf_64x64, pitaya_sram_256x128) with a simulation
 model of our own, because the kit's models are empty or have other ports. Clock gates sit behind
@@ -189,9 +189,10 @@ Rates. The reference array of a 64x64 block is 257 samples, 17 beats. The down-s
 16 luma samples a cycle, which gives 4 down-sampled positions (8 chroma samples) a cycle in 4:2:0 and 8 (16
 samples) in 4:2:2. The six CCLM lanes work as three Cb and Cr pairs, each on one down-sampled sample, so they
 bound the chroma rate at 6 samples a cycle (chr{n}_data is 60 bits) while a block is predicted, in both
-formats. Over a whole coding unit the rec port bounds the rate, because the unit's luma (256 beats at 64x64)
-and its reconstructed chroma (128 beats in 4:2:0) share that port, and the chroma is taken only after the
-prediction. The testbench's workload run (4:2:0, 64x64 units, 56 of 64 with CCLM) on the six-lane RTL
+formats. Above eight lanes the 4:2:0 rate stays at the down-sampler's 8 samples a cycle, short of
+CCLM_LANES. Over a whole coding unit the rec port bounds the rate, because the unit's luma (256 beats at
+64x64) and its reconstructed chroma (128 beats in 4:2:0) share that port, and the chroma is taken only after
+the prediction. The testbench's workload run (4:2:0, 64x64 units, 56 of 64 with CCLM) on the six-lane RTL
 measures 5.99 chroma samples a cycle from a block's first chr beat to its last, and 3.95 from its first ref
 beat to its last rec beat, about 518 cycles for the 2,048 chroma samples of a unit.
 
@@ -682,8 +683,9 @@ Dispatch takes commands into a two-entry input stage and holds a FIFO of 8 comma
 entry is 44 bits (a BLOCK flag, the 26-bit stamp and command bits [16:0]), and the engine command is rebuilt
 from it. Each engine reads its oldest entry straight from the queue storage, selected by a registered read
 pointer, so the decode and its row adder stay out of the path to the engine. A command for a full FIFO waits
-in the input stage, and cmd_ready falls only when a second command waits behind it, after 10 commands for a
-stalled engine.
+in the input stage, and cmd_ready falls only when a second command waits behind it, 10 commands after the
+engine stops taking commands. An engine held at its outputs takes up to 3 commands beyond its running block
+into its own queue first.
 
 Depth 8 covers the cycles that a command spends between the port and a waking engine (cmd_ready and the gate
 enable are registered, and the clock gate adds its latch) and holds a whole CTU of 64x64 blocks (one CTU and
