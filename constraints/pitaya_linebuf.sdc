@@ -50,13 +50,14 @@ if {[llength $sram_cells]} {
 # The flow sets FLOW_SCAN_FREE to time scan_en as a data input, so that the
 # shift paths get hold repair in the functional run.
 set scan_free [expr {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)}]
-if {$mode eq "shift"} {
-    # Scan chains shift in this mode
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {!$scan_free} {
+if {$mode ne "shift" && !$scan_free} {
     # Flops take their functional data
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# In shift scan_en is timed as an input (Scan, below) rather than held at 1,
+# as in the other levels, whose register gates it opens. Shift then times the
+# D paths beside the scan paths.
 
 # ELECTRICAL
 # Timing views are written without the port driver, which would otherwise

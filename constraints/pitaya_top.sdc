@@ -63,17 +63,17 @@ set scan_free [expr {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FRE
 if {$mode eq "func"} {
     # Clock gates and the divider in functional operation
     set_case_analysis 0 [get_ports test_mode]
-} else {
-    # Every clock gate open, clk_reg equal to clk
-    set_case_analysis 1 [get_ports test_mode]
 }
-if {$mode eq "shift"} {
-    # Scan chains shift in this mode
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {!$scan_free} {
+if {$mode ne "shift" && !$scan_free} {
     # Flops take their functional data
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# In the test modes test_mode opens every clock gate and makes clk_reg equal
+# to clk, and in shift scan_en opens the engines' register gates. Both are
+# timed as inputs there (below) rather than held at 1, because the timer
+# passes no clock through a gate whose test enable is held at 1, which would
+# leave the flops behind every gate untimed.
 
 # ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -135,6 +135,14 @@ set_input_delay {*}$outside -max [share $scan_share] $scan_ports_in
 set_input_delay {*}$outside -min 0 $scan_ports_in
 set_output_delay {*}$outside -max [share $scan_share] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Test mode
+# test_mode is set before a test and stays steady through it, so it takes a
+# nominal 10%, which leaves its paths to the scan outputs most of the period.
+if {$mode ne "func"} {
+    set_input_delay {*}$outside -max [share 10] [get_ports test_mode]
+    set_input_delay {*}$outside -min 0 [get_ports test_mode]
+}
 
 # RESETS
 # rst_n and reg_rst_n are asynchronous at the die and enter two-stage

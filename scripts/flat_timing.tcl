@@ -82,26 +82,6 @@ if {$wires eq "extracted"} {
 }
 without_warnings constraints {
     read_sdc [require_env SDC_FILE]
-
-    # The timer passes no clock edge through a clock-gating cell whose test
-    # enable is held at 1, which leaves every partition and the register file
-    # unclocked in the test modes. test_mode drives those test enables alone,
-    # so it is left free here. It stays steady through a whole test, so its
-    # gating checks keep setup and lose hold.
-    if {$mode ne "func"} {
-        unset_case_analysis [get_ports test_mode]
-        set_input_delay -clock clk 0 [get_ports test_mode]
-        set_false_path -hold -from [get_ports test_mode]
-    }
-
-    # In shift, scan_en drives the test enables of the engines' register
-    # gates as well, so it is left free too, and shift times the D paths
-    # beside the scan paths. It stays high through a whole shift.
-    if {$mode eq "shift"} {
-        unset_case_analysis [get_ports scan_en]
-        set_input_delay -clock clk 0 [get_ports scan_en]
-        set_false_path -hold -from [get_ports scan_en]
-    }
     check_setup -verbose
 }
 

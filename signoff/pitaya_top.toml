@@ -33,6 +33,13 @@ modes = ["shift", "capture"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# test_mode is steady through a test, and is timed in the test modes, where it
+# opens the clock gates, with a nominal 10%.
+[[timing.port]]
+name = "test_mode"
+modes = ["shift", "capture"]
+input_pct = [0, 10]
+
 [[timing.port]]
 name = "cmd_*"
 modes = ["shift", "capture"]
