@@ -1244,6 +1244,17 @@ module pitaya_tb;
     end
   endtask
 
+  // A core reset between two cases of one run returns dispatch to global row 0 and clears the counters, so
+  // the next case starts as it would in a run of its own, with every port at full rate.
+  task automatic core_reset_before_case();
+    @(posedge clk);
+    core_reset_left = 8;
+    do
+      @(posedge clk);
+    while (rst_n !== 1'b1 || core_high_edges < 2);
+    set_stalls(0, PORTS, 0, 1);
+  endtask
+
   // RUNS
   task automatic run_workload();
     real mean;
@@ -1287,6 +1298,11 @@ module pitaya_tb;
     set_stalls(REC_PORT, 4, 5, 4);
     set_stalls(CMD_PORT, 1, 10, 3);
     run_case("formats");
+
+    // CCLM blocks at the left and top edges of blocks and CTUs
+    core_reset_before_case();
+    eager = 4'b0101;
+    run_case("cclm_edges");
   endtask
 
   task automatic run_edges();
@@ -1351,6 +1367,18 @@ module pitaya_tb;
     repeat (500)
       @(posedge clk);
     cmd_pause = COMMAND_DEPTH;
+    wait_case_done();
+    wait_idle();
+    check_counters();
+
+    // A picture one CTU row high between two others. The ref of the first picture's second row is held for
+    // 6,000 cycles, so the one-row picture and the first row of the next run ahead of it. That first row
+    // must not write back before the held row has written back and the row below it has gathered.
+    core_reset_before_case();
+    eager = 4'b1101;
+    @(posedge clk);
+    start_case("one_row");
+    hold_at(1, 1, 0, 0, 6000, 1'b1);
     wait_case_done();
     wait_idle();
     check_counters();

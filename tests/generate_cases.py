@@ -272,6 +272,19 @@ def case_small422():
     return [PicturePlan(model.CHROMA_422, 0, 3, 2, [0, 1, 4, 4, 0, 2], cclm_share=1.0, filter_share=0.5)]
 
 
+def case_cclm_edges():
+    return [PicturePlan(model.CHROMA_420, 0, 2, 1, [3, 4], cclm_share=1.0, filter_share=0.5),
+            PicturePlan(model.CHROMA_420, 1, 2, 2, [4, 2, 2, 4], cclm_share=1.0, filter_share=0.5),
+            PicturePlan(model.CHROMA_422, 0, 2, 1, [4, 3], cclm_share=1.0, filter_share=0.5)]
+
+
+def case_one_row():
+    return [PicturePlan(model.CHROMA_420, 0, 1, 3, [4], cclm_share=0.0),
+            PicturePlan(model.CHROMA_420, 0, 1, 1, [4], cclm_share=0.0),
+            PicturePlan(model.CHROMA_420, 0, 1, 2, [4], cclm_share=0.0),
+            PicturePlan(model.CHROMA_420, 0, 1, 2, [4], cclm_share=0.0)]
+
+
 def errors_extra_commands(commands):
     """NOP and reserved opcodes around the pictures; the first PICTURE has width 0 and no CTU."""
     second_picture = [position for position, word in enumerate(commands)
@@ -291,6 +304,8 @@ CASES = {
     "errors": (case_errors, errors_extra_commands),
     "wide": (case_wide, None),
     "small422": (case_small422, None),
+    "cclm_edges": (case_cclm_edges, None),
+    "one_row": (case_one_row, None),
 }
 
 
@@ -502,7 +517,7 @@ def main():
                 with open(os.path.join(folder, file_name), "w") as handle:
                     handle.write(text)
         size = sum(len(text) for text in files.values())
-        print("%-9s %8d bytes  %s" % (name, size, " ".join("%s %d" % item for item in counts.items())))
+        print("%-10s %8d bytes  %s" % (name, size, " ".join("%s %d" % item for item in counts.items())))
     if arguments.check:
         print("%d passed, %d failed" % (len(names) - len(stale_cases), len(stale_cases)))
     return 1 if stale_cases else 0

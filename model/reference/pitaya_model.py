@@ -401,12 +401,22 @@ def held_chroma(block, plane, x, y):
 
 
 def block_luma_reader(block):
-    """Y[col][row] of the block's own luma, coordinates clamped into the block."""
-    picture = block.picture
+    """Y[col][row] for down-sampling the block's own luma.
+
+    Column -1 is the reconstructed column left of the block when availL holds and row -1 the row above
+    when availT holds, as in Versatile Video Coding (ITU-T H.266), clause 8.4.5.2.14. Where a side is not
+    available, the block's own column 0 or row 0 stands in for it.
+    """
+    left = left_available(block)[0]
+    top = above_available(block)[0]
     last = block.size - 1
 
     def read(column, row):
-        return picture.luma_at(block.luma_x + clamp(column, 0, last), block.luma_y + clamp(row, 0, last))
+        if column < 0 and row < 0:
+            raise ModelError("%s: no down-sampling tap reads the corner" % block.describe())
+        x = block.luma_x + (-1 if column < 0 and left else clamp(column, 0, last))
+        y = block.luma_y + (-1 if row < 0 and top else clamp(row, 0, last))
+        return held_luma(block, x, y)
     return read
 
 
@@ -890,6 +900,18 @@ def self_test_cases():
     check("five-tap at the top edge", downsample_five_tap(ramp, 1, 0), (20 + 10 + 80 + 30 + 21 + 4) >> 3)
     check("three-tap", downsample_three_tap(ramp, 2, 5), (35 + 90 + 55 + 2) >> 2)
 
+    # block edge taps from the neighbours
+    check("worked example, block (8, 0), first chr beat", edge_example_chroma(8, 0)[:6],
+          [375, 625, 400, 600, 400, 600])
+    check("worked example, block (0, 0) padded", edge_example_chroma(0, 0)[:2], [MID_VALUE, MID_VALUE])
+    check("six-tap, left column taken", edge_example_downsampled(CHROMA_420, 0, 8, 0), 520)
+    check("six-tap, no left neighbour", edge_example_downsampled(CHROMA_420, 0, 0, 0), 220)
+    check("five-tap, left column and row above", edge_example_downsampled(CHROMA_420, 1, 8, 8), 590)
+    check("five-tap, row above only", edge_example_downsampled(CHROMA_420, 1, 0, 8), 240)
+    check("five-tap, left column only", edge_example_downsampled(CHROMA_420, 1, 8, 0), 555)
+    check("five-tap, 64x64 block at (0, 64), row 63 above", edge_example_downsampled(CHROMA_420, 1, 0, 64, 4), 240)
+    check("three-tap, left column taken", edge_example_downsampled(CHROMA_422, 0, 8, 0), 500)
+
     # line-buffer words shared by two ranges
     config = PictureConfig(CHROMA_420, 0, 3, 2)
     picture = Picture(config)
@@ -934,6 +956,42 @@ def self_test_cases():
                        isinstance(worst, int) and worst <= 4, worst, "an error of at most 4"))
 
     return checks
+
+
+def edge_example_stream(chroma_format, collocated, size_code):
+    """One CTU of CCLM blocks on luma 200 + 40Y left of column 8 and 600 + 40Y from it.
+
+    The rows repeat every eight luma rows and four chroma rows to stay within 10 bits.
+    """
+    config = PictureConfig(chroma_format, collocated, 1, 1)
+    source = Picture(config)
+    for y in range(CTU_SIZE):
+        source.luma[y] = [(200 if x < 8 else 600) + 40 * (y % 8) for x in range(CTU_SIZE)]
+    for yc in range(len(source.cb)):
+        source.cb[yc] = [300 + 20 * (yc % 4)] * (CTU_SIZE // 2)
+        source.cr[yc] = [700 - 20 * (yc % 4)] * (CTU_SIZE // 2)
+    commands = [encode_picture(), encode_ctu(0, 0, size_code)]
+    commands += [encode_block(0, 0, 1)] * (CTU_SIZE // block_size(size_code)) ** 2
+    values = [config.register_value()]
+    rec_beats = [[] for _ in range(ENGINES)]
+    for block in dispatch(commands, values).blocks:
+        rec_beats[block.engine] += rec_beats_for_block(block, source)
+    return run_model(commands, values, rec_beats, 6)
+
+
+def edge_example_item(chroma_format, collocated, x, y, size_code=1):
+    for item in edge_example_stream(chroma_format, collocated, size_code).blocks[0]:
+        if (item.block.x, item.block.y) == (x, y):
+            return item
+    raise ModelError("no block at (%d, %d)" % (x, y))
+
+
+def edge_example_chroma(x, y):
+    return edge_example_item(CHROMA_420, 0, x, y).chroma
+
+
+def edge_example_downsampled(chroma_format, collocated, x, y, size_code=1):
+    return downsample_block(edge_example_item(chroma_format, collocated, x, y, size_code).block)[0][0]
 
 
 def linear_picture_error(chroma_format, collocated):
