@@ -6,28 +6,51 @@ BUILD ?= ../../build/ordering
 
 set = -e 's/^\(  $(1) :\) [^;]*;/\1 $(2);/'
 
+# PICTURE SEQUENCES
+
+# A one-row picture between pictures of 3 and 2 rows, on four engines.
+short := $(call set,ENGINES,4) $(call set,PICTURES,3) $(call set,PICTURE_0_ROWS,3) \
+         $(call set,PICTURE_1_ROWS,1) $(call set,PICTURE_2_ROWS,2)
+# Heights 2, 1 and 4, so that the engine of the one-row picture takes row 6
+# while the rows before it still run.
+short-reuse := $(call set,ENGINES,4) $(call set,PICTURES,3) $(call set,PICTURE_0_ROWS,2) \
+               $(call set,PICTURE_1_ROWS,1) $(call set,PICTURE_2_ROWS,4)
+# Two one-row pictures in a row, heights 2, 1, 1 and 2.
+short-pair := $(call set,ENGINES,4) $(call set,PICTURES,4) $(call set,PICTURE_0_ROWS,2) \
+              $(call set,PICTURE_1_ROWS,1) $(call set,PICTURE_2_ROWS,1) $(call set,PICTURE_3_ROWS,2)
+
 # PASSING CONFIGURATIONS
 
-PASS := tracker tracker-e3 tracker-wide pipeline pipeline-hold pipeline-e3 pipeline-no-merge \
-        pipeline-wide
+PASS := tracker tracker-e3 tracker-wide tracker-short tracker-short-reuse tracker-short-pair \
+        pipeline pipeline-hold pipeline-e3 pipeline-no-merge pipeline-wide pipeline-short \
+        pipeline-short-reuse pipeline-short-pair
 
 tracker_SED :=
 tracker-e3_SED := $(call set,ENGINES,3)
-tracker-wide_SED := $(call set,ENGINES,4) $(call set,PICTURE_ROWS,3) $(call set,COLUMNS,4)
+tracker-wide_SED := $(call set,ENGINES,4) $(call set,PICTURE_0_ROWS,3) $(call set,PICTURE_1_ROWS,3) \
+                    $(call set,COLUMNS,4)
+tracker-short_SED := $(short)
+tracker-short-reuse_SED := $(short-reuse)
+tracker-short-pair_SED := $(short-pair)
 pipeline_SED :=
 pipeline-hold_SED := $(call set,HOLD_REQUESTS,true)
 pipeline-e3_SED := $(call set,ENGINES,3)
 pipeline-no-merge_SED := $(call set,ABOVE_RIGHT_MERGE,false) $(call set,HOLD_REQUESTS,true)
-pipeline-wide_SED := $(call set,ENGINES,4) $(call set,PICTURE_ROWS,3) $(call set,COLUMNS,4) $(call set,HOLD_REQUESTS,true)
+pipeline-wide_SED := $(call set,ENGINES,4) $(call set,PICTURE_0_ROWS,3) $(call set,PICTURE_1_ROWS,3) \
+                     $(call set,COLUMNS,4) $(call set,HOLD_REQUESTS,true)
+pipeline-short_SED := $(short) $(call set,HOLD_REQUESTS,true)
+pipeline-short-reuse_SED := $(short-reuse) $(call set,HOLD_REQUESTS,true)
+pipeline-short-pair_SED := $(short-pair) $(call set,HOLD_REQUESTS,true)
 
 # EXPECTED FAILURES
 
 FAIL := tracker-weak tracker-weak-e3 tracker-no-gather-wait tracker-no-writeback-wait \
         tracker-no-done-clause tracker-no-done-clause-liveness tracker-stale-data \
-        tracker-early-finish \
+        tracker-early-finish tracker-first-row-done tracker-later-row-done tracker-short-walk \
         pipeline-weak pipeline-weak-e3 pipeline-no-gather-wait pipeline-no-writeback-wait \
         pipeline-no-done-clause pipeline-stale-data pipeline-early-row pipeline-early-count \
-        pipeline-late-slot pipeline-no-slot pipeline-range-offset pipeline-no-tail-merge
+        pipeline-late-slot pipeline-no-slot pipeline-range-offset pipeline-no-tail-merge \
+        pipeline-first-row-done pipeline-later-row-done pipeline-short-walk pipeline-later-row-zero
 
 tracker-weak_SED := $(call set,FAULT,1)
 tracker-weak_EXPECT := ownership: a write-back destroys samples
@@ -47,6 +70,12 @@ tracker-stale-data_SED := $(call set,FAULT,5)
 tracker-stale-data_EXPECT := data: a gathered range does not hold the row above
 tracker-early-finish_SED := $(call set,FAULT,6)
 tracker-early-finish_EXPECT := unexpected row finish
+tracker-first-row-done_SED := $(call set,FAULT,7) $(short)
+tracker-first-row-done_EXPECT := order: write-back before the predecessor gathered
+tracker-later-row-done_SED := $(call set,FAULT,8) $(short-reuse)
+tracker-later-row-done_EXPECT := order: write-back before the predecessor gathered
+tracker-short-walk_SED := $(call set,FAULT,9) $(short-pair)
+tracker-short-walk_EXPECT := order: write-back before the predecessor gathered
 
 pipeline-weak_SED := $(call set,FAULT,1)
 pipeline-weak_EXPECT := ownership: a write destroys samples
@@ -73,6 +102,14 @@ pipeline-range-offset_SED := $(call set,FAULT,10)
 pipeline-range-offset_EXPECT := data: a gathered window does not hold the row above
 pipeline-no-tail-merge_SED := $(call set,FAULT,11)
 pipeline-no-tail-merge_EXPECT := ownership: a write destroys samples
+pipeline-first-row-done_SED := $(call set,FAULT,12) $(short) $(call set,HOLD_REQUESTS,true)
+pipeline-first-row-done_EXPECT := order: write-back before the predecessor gathered
+pipeline-later-row-done_SED := $(call set,FAULT,13) $(short-reuse)
+pipeline-later-row-done_EXPECT := order: write-back before the predecessor gathered
+pipeline-short-walk_SED := $(call set,FAULT,14) $(short-pair) $(call set,HOLD_REQUESTS,true)
+pipeline-short-walk_EXPECT := order: write-back before the predecessor gathered
+pipeline-later-row-zero_SED := $(call set,FAULT,15)
+pipeline-later-row-zero_EXPECT := tracker view: the gathered count falls within a row
 
 # Failures are searched with one thread, so that the first error found, and
 # its trace, are the same on every run.

@@ -3,9 +3,13 @@
 const
   ENGINES : 2;
   COLUMNS : 3;              -- CTU columns, so luma ranges 0 to 2
-  PICTURES : 2;
-  PICTURE_ROWS : 2;
-  ROWS : PICTURES * PICTURE_ROWS;
+  PICTURES : 2;             -- 2 to 4
+  PICTURE_0_ROWS : 2;       -- CTU rows of each picture
+  PICTURE_1_ROWS : 2;
+  PICTURE_2_ROWS : 2;
+  PICTURE_3_ROWS : 2;
+  ROWS : PICTURE_0_ROWS + PICTURE_1_ROWS + (PICTURES > 2 ? PICTURE_2_ROWS : 0)
+         + (PICTURES > 3 ? PICTURE_3_ROWS : 0);
   SLOTS : 4;                -- slot counter modulus
   WORD_SAMPLES : 12;
   RANGE_SAMPLES : 128;
@@ -34,6 +38,10 @@ const
   -- 9 engine ignores its slot while it gathers
   -- 10 gather offset taken as if each range began on a word boundary
   -- 11 first word of a write-back not merged with the tail register
+  -- 12 a first row reports all gathered at once
+  -- 13 a predecessor on a later row ends the pass-through as all done
+  -- 14 the pass-through stops one hop short of engine e
+  -- 15 a predecessor on a later row reads as not started in the pass-through
   FAULT : 0;
 
   DONE : COLUMNS;           -- count value for "all done" (127 at the ports)
@@ -43,7 +51,9 @@ const
 
 type
   engine_t : 0 .. ENGINES - 1;
+  picture_t : 0 .. PICTURES - 1;
   row_t : 0 .. ROWS - 1;
+  height_t : 0 .. ROWS;
   column_t : 0 .. COLUMNS - 1;
   count_t : 0 .. COLUMNS;
   tag_t : 0 .. ROWS * COLUMNS + 2;        -- row and range that wrote a sample
@@ -107,6 +117,7 @@ type
     request : request_r;                    -- edge 0
     trk_valid : boolean;
     trk_row : row_t;
+    trk_first : boolean;
     trk_gathered : count_t;
     trk_written : count_t;
   end;
@@ -163,14 +174,48 @@ begin
   return g * COLUMNS + k;
 end;
 
+function picture_rows (p : picture_t) : height_t;
+begin
+  if p = 0 then
+    return PICTURE_0_ROWS;
+  elsif p = 1 then
+    return PICTURE_1_ROWS;
+  elsif p = 2 then
+    return PICTURE_2_ROWS;
+  endif;
+  return PICTURE_3_ROWS;
+end;
+
+function picture_top (p : picture_t) : row_t;
+var top : height_t;
+begin
+  top := 0;
+  for q : picture_t do
+    if q < p then
+      top := top + picture_rows(q);
+    endif;
+  endfor;
+  return top;
+end;
+
 function first_row (g : row_t) : boolean;
 begin
-  return g % PICTURE_ROWS = 0;
+  for p : picture_t do
+    if picture_top(p) = g then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 function last_row (g : row_t) : boolean;
 begin
-  return g % PICTURE_ROWS = PICTURE_ROWS - 1;
+  for p : picture_t do
+    if picture_top(p) + picture_rows(p) - 1 = g then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 function last_gather (c : column_t) : column_t;
@@ -180,26 +225,40 @@ end;
 
 -- TRACKER
 
+-- A first row passes on the gathered count of its own predecessor. Each hop
+-- goes back one engine, and after ENGINES - 1 hops the walk is back at engine
+-- e, whose earlier rows have all finished.
 function predecessor_count (e : engine_t; gathered : boolean) : count_t;
 var p : engine_t;
 var g : row_t;
 begin
-  p := (e + ENGINES - 1) % ENGINES;
+  p := e;
   g := engine[e].trk_row;
-  if g = 0 then
-    return DONE;
-  endif;
-  if engine[p].trk_valid & engine[p].trk_row > g - 1 then
-    return DONE;
-  endif;
-  if engine[p].trk_valid & engine[p].trk_row = g - 1 then
-    if gathered then
-      return engine[p].trk_gathered;
-    else
-      return engine[p].trk_written;
+  for hop : 1 .. ENGINES - 1 do
+    if g = 0 | (FAULT = 14 & hop = ENGINES - 1) then
+      return DONE;
     endif;
-  endif;
-  return 0;
+    p := (p + ENGINES - 1) % ENGINES;
+    if !engine[p].trk_valid | engine[p].trk_row < g - 1 then
+      return 0;
+    endif;
+    if engine[p].trk_row = g - 1 then
+      if !gathered then
+        return engine[p].trk_written;
+      endif;
+      if !engine[p].trk_first | FAULT = 12 then
+        return engine[p].trk_gathered;
+      endif;
+    -- A predecessor on a later row may have finished a one-row picture, so the
+    -- gathered count goes on past it to the engine before.
+    elsif !gathered | FAULT = 13 then
+      return DONE;
+    elsif FAULT = 15 then
+      return 0;
+    endif;
+    g := g - 1;
+  endfor;
+  return DONE;
 end;
 
 function gather_allowed (e : engine_t; k : column_t) : boolean;
@@ -262,13 +321,19 @@ end;
 
 procedure sram_write (r : request_r);
 var w : word_t;
+var h : height_t;
 begin
   w := r.word;
-  if r.row > 0 then
-    if !first_row(r.row - 1) then
-      assert windows_read[r.row - 1][r.column] = WINDOWS "order: write-back before the predecessor gathered the range";
-    endif;
+
+  -- the last row before this one that gathers
+  h := r.row;
+  while h > 0 & first_row(h - 1) do
+    h := h - 1;
+  endwhile;
+  if h > 0 then
+    assert windows_read[h - 1][r.column] = WINDOWS "order: write-back before the predecessor gathered the range";
   endif;
+
   if shared(w) then
     overwrite(sram[w].low, r.data.low, w * WORD_SAMPLES + split(w) - 1);
     overwrite(sram[w].high, r.data.high, w * WORD_SAMPLES + WORD_SAMPLES - 1);
@@ -382,6 +447,7 @@ begin
     if !(FAULT = 6 & en.trk_valid & en.trk_row = g) then
       en.trk_valid := true;
       en.trk_row := g;
+      en.trk_first := en.first;
       en.trk_gathered := en.first ? DONE : 0;
       en.trk_written := 0;
     endif;
@@ -508,7 +574,8 @@ begin
         else
           if FAULT = 6 & en.column = COLUMNS - 1 & en.row + ENGINES < ROWS then
             en.trk_row := en.row + ENGINES;
-            en.trk_gathered := first_row(en.row + ENGINES) ? DONE : 0;
+            en.trk_first := first_row(en.row + ENGINES);
+            en.trk_gathered := en.trk_first ? DONE : 0;
             en.trk_written := 0;
           endif;
           en.phase := WRITEBACK;
@@ -582,7 +649,22 @@ ruleset hold : boolean do
     !hold | slot_engine_may_hold()
   ==>
   var launched : request_r;
+  var view : array [engine_t] of record
+    valid : boolean;
+    row : row_t;
+    gathered : count_t;
+  end;
   begin
+    -- tracker view before the edge
+    for e : engine_t do
+      undefine view[e];
+      view[e].valid := engine[e].trk_valid;
+      if engine[e].trk_valid then
+        view[e].row := engine[e].trk_row;
+        view[e].gathered := predecessor_count(e, true);
+      endif;
+    endfor;
+
     -- request register sampled by the channel
     undefine launched;
     launched.valid := false;
@@ -657,6 +739,13 @@ ruleset hold : boolean do
     channel_request := launched;
 
     counter := (counter + 1) % SLOTS;
+
+    -- A view that never falls within a row lets pred_* lag behind it safely.
+    for e : engine_t do
+      if view[e].valid & engine[e].trk_valid & engine[e].trk_row = view[e].row then
+        assert predecessor_count(e, true) >= view[e].gathered "tracker view: the gathered count falls within a row";
+      endif;
+    endfor;
   end;
 end;
 

@@ -3,9 +3,13 @@
 const
   ENGINES : 2;
   COLUMNS : 3;              -- CTU columns, so ranges 0 to 2 of the line buffer
-  PICTURES : 2;
-  PICTURE_ROWS : 2;         -- CTU rows in each picture
-  ROWS : PICTURES * PICTURE_ROWS;
+  PICTURES : 2;             -- 2 to 4
+  PICTURE_0_ROWS : 2;       -- CTU rows of each picture
+  PICTURE_1_ROWS : 2;
+  PICTURE_2_ROWS : 2;
+  PICTURE_3_ROWS : 2;
+  ROWS : PICTURE_0_ROWS + PICTURE_1_ROWS + (PICTURES > 2 ? PICTURE_2_ROWS : 0)
+         + (PICTURES > 3 ? PICTURE_3_ROWS : 0);
   WORD_SAMPLES : 12;
   RANGE_SAMPLES : 128;
 
@@ -17,6 +21,9 @@ const
   -- 4 write-back rule without its "all gathers done" clause
   -- 5 write-back carries the row above instead of the engine's own row
   -- 6 row finish reported while the last write-back is still to come
+  -- 7 a first row reports all gathered at once
+  -- 8 a predecessor on a later row ends the pass-through as all done
+  -- 9 the pass-through stops one hop short of engine e
   FAULT : 0;
 
   DONE : COLUMNS;           -- count value for "all done" (127 at the ports)
@@ -26,11 +33,13 @@ const
 
 type
   engine_t : 0 .. ENGINES - 1;
+  picture_t : 0 .. PICTURES - 1;
   row_t : 0 .. ROWS - 1;
+  height_t : 0 .. ROWS;
   column_t : 0 .. COLUMNS - 1;
   count_t : 0 .. COLUMNS;
   tag_t : 0 .. ROWS * COLUMNS + 2;        -- row and range that wrote a sample
-  stream_t : 0 .. PICTURES * (PICTURE_ROWS + 1);
+  stream_t : 0 .. PICTURES + ROWS;
 
   kind_t : enum {
     PICTURE_START, ROW_COMMAND,
@@ -47,6 +56,7 @@ type
     column : column_t;        -- CTU column or range
     first : boolean;          -- first row of its picture
     last : boolean;           -- last row of its picture
+    height : height_t;        -- rows of the picture, PICTURE_START only
     tag : tag_t;              -- READ_DATA value, or WRITE tail register
     above_right : tag_t;      -- WRITE above-right register
   end;
@@ -88,7 +98,8 @@ var
   stream : message_t;                               -- command stream into dispatch
   dispatch_started : boolean;
   dispatch_base : row_t;
-  dispatch_rows_left : 0 .. PICTURE_ROWS;
+  dispatch_rows : height_t;
+  dispatch_rows_left : height_t;
 
   command : array [engine_t] of message_t;          -- dispatch to engine
   to_tracker : array [engine_t] of message_t;
@@ -116,14 +127,48 @@ begin
   return k > 0 & (k * RANGE_SAMPLES) % WORD_SAMPLES != 0;
 end;
 
+function picture_rows (p : picture_t) : height_t;
+begin
+  if p = 0 then
+    return PICTURE_0_ROWS;
+  elsif p = 1 then
+    return PICTURE_1_ROWS;
+  elsif p = 2 then
+    return PICTURE_2_ROWS;
+  endif;
+  return PICTURE_3_ROWS;
+end;
+
+function picture_top (p : picture_t) : row_t;
+var top : height_t;
+begin
+  top := 0;
+  for q : picture_t do
+    if q < p then
+      top := top + picture_rows(q);
+    endif;
+  endfor;
+  return top;
+end;
+
 function first_row (g : row_t) : boolean;
 begin
-  return g % PICTURE_ROWS = 0;
+  for p : picture_t do
+    if picture_top(p) = g then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 function last_row (g : row_t) : boolean;
 begin
-  return g % PICTURE_ROWS = PICTURE_ROWS - 1;
+  for p : picture_t do
+    if picture_top(p) + picture_rows(p) - 1 = g then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 function tag (g : row_t; k : column_t) : tag_t;
@@ -156,26 +201,39 @@ end;
 
 -- TRACKER VIEW OF THE PREDECESSOR
 
+-- A first row gathers nothing, so the gathered count that it passes on is the
+-- one that its own predecessor passes to it. The walk goes back one engine a
+-- hop and reaches engine e itself after ENGINES - 1 hops, when every earlier
+-- row has finished.
 function predecessor_count (e : engine_t; gathered : boolean) : count_t;
 var p : engine_t;
 var g : row_t;
 begin
-  p := predecessor(e);
+  p := e;
   g := tracker[e].row;
-  if g = 0 then
-    return DONE;
-  endif;
-  if tracker[p].valid & tracker[p].row > g - 1 then
-    return DONE;
-  endif;
-  if tracker[p].valid & tracker[p].row = g - 1 then
-    if gathered then
-      return tracker[p].gathered;
-    else
-      return tracker[p].written;
+  for hop : 1 .. ENGINES - 1 do
+    if g = 0 | (FAULT = 9 & hop = ENGINES - 1) then
+      return DONE;
     endif;
-  endif;
-  return 0;
+    p := predecessor(p);
+    if !tracker[p].valid | tracker[p].row < g - 1 then
+      return 0;
+    endif;
+    if tracker[p].row = g - 1 then
+      if !gathered then
+        return tracker[p].written;
+      endif;
+      if !tracker[p].first | FAULT = 7 then
+        return tracker[p].gathered;
+      endif;
+    -- A predecessor on a later row may have finished a one-row picture, so the
+    -- gathered count goes on past it to the engine before.
+    elsif !gathered | FAULT = 8 then
+      return DONE;
+    endif;
+    g := g - 1;
+  endfor;
+  return DONE;
 end;
 
 function gather_allowed (e : engine_t; k : column_t) : boolean;
@@ -247,12 +305,16 @@ begin
   place := value;
 end;
 
+-- The last row before g that gathers must have read range c.
 procedure check_write_order (g : row_t; c : column_t);
+var h : height_t;
 begin
-  if g > 0 then
-    if !first_row(g - 1) then
-      assert read_done[g - 1][c] "order: write-back before the predecessor gathered the range";
-    endif;
+  h := g;
+  while h > 0 & first_row(h - 1) do
+    h := h - 1;
+  endwhile;
+  if h > 0 then
+    assert read_done[h - 1][c] "order: write-back before the predecessor gathered the range";
   endif;
 end;
 
@@ -264,6 +326,7 @@ begin
   empty(stream);
   dispatch_started := false;
   dispatch_base := 0;
+  dispatch_rows := 0;
   dispatch_rows_left := 0;
   for e : engine_t do
     empty(command[e]);
@@ -300,14 +363,19 @@ end;
 -- COMMAND STREAM AND DISPATCH
 
 rule "stream sends the next command"
-  stream_next < PICTURES * (PICTURE_ROWS + 1) & !stream.valid
+  stream_next < PICTURES + ROWS & !stream.valid
 ==>
+var start : stream_t;
 begin
-  if stream_next % (PICTURE_ROWS + 1) = 0 then
-    post(stream, PICTURE_START, 0, 0);
-  else
-    post(stream, ROW_COMMAND, stream_next % (PICTURE_ROWS + 1) - 1, 0);
-  endif;
+  for p : picture_t do
+    start := picture_top(p) + p;
+    if stream_next = start then
+      post(stream, PICTURE_START, 0, 0);
+      stream.height := picture_rows(p);
+    elsif stream_next > start & stream_next <= start + picture_rows(p) then
+      post(stream, ROW_COMMAND, stream_next - start - 1, 0);
+    endif;
+  endfor;
   stream_next := stream_next + 1;
 end;
 
@@ -330,10 +398,11 @@ begin
       error "unexpected picture start in dispatch";
     endif;
     if dispatch_started then
-      dispatch_base := dispatch_base + PICTURE_ROWS;
+      dispatch_base := dispatch_base + dispatch_rows;
     endif;
     dispatch_started := true;
-    dispatch_rows_left := PICTURE_ROWS;
+    dispatch_rows := stream.height;
+    dispatch_rows_left := stream.height;
   case ROW_COMMAND:
     if dispatch_rows_left = 0 then
       error "unexpected row command in dispatch";
@@ -341,7 +410,7 @@ begin
     g := dispatch_base + stream.row;
     post(command[g % ENGINES], ROW_COMMAND, g, 0);
     command[g % ENGINES].first := stream.row = 0;
-    command[g % ENGINES].last := stream.row = PICTURE_ROWS - 1;
+    command[g % ENGINES].last := stream.row = dispatch_rows - 1;
     dispatch_rows_left := dispatch_rows_left - 1;
   else
     error "unexpected message in dispatch";
