@@ -28,6 +28,7 @@ module engine_ctrl (
     output reg          trk_row_valid,
     output reg  [6:0]   trk_gathered,
     output reg  [6:0]   trk_written,
+    output wire         trk_first,
     output reg          busy,
     output reg          blk_done,
     output reg          pic_done,
@@ -79,6 +80,13 @@ module engine_ctrl (
     output wire [159:0] ds_luma_data,
     input  wire         ds_luma_ready,
     input  wire         ds_busy,
+    output wire         unit_avail_left,
+    output wire         unit_avail_above,
+    input  wire         edge_read_request,
+    input  wire         edge_read_above,
+    input  wire [1:0]   edge_read_index,
+    output wire         edge_read_grant,
+    output wire         edge_return_valid,
     output reg          pick_valid,
     output reg          pick_left,
     output reg          pick_first,
@@ -107,6 +115,7 @@ module engine_ctrl (
     localparam OWNER_CAPTURE = 3'd2;
     localparam OWNER_FETCH   = 3'd3;
     localparam OWNER_WB      = 3'd4;
+    localparam OWNER_EDGE    = 3'd5;
 
     // Store lines (line 10 is not used)
     localparam LINE_TOP           = 4'd0;
@@ -1013,6 +1022,19 @@ module engine_ctrl (
     assign unit_collocated    = collocated;
     assign unit_ctu_top_edge  = block_top;
     assign unit_neighbours    = neighbours;
+    assign unit_avail_left    = avail_left;
+    assign unit_avail_above   = avail_above;
+
+    // DOWN-SAMPLER EDGE READS
+    // Column -1 and row -1 are the samples next to the block at line 0. An 8x8
+    // block's row -1 is read two positions early, so that it lands in lanes 8
+    // to 15 with the second row of the down-sampler's beats. Lanes 0 to 7 of
+    // that read are not used, so a read never needs a second line.
+    wire [3:0] edge_above_line = block_top ? LINE_ABOVE + {3'd0, ctu_column[0]} : LINE_TOP + 4'd3;
+    wire [3:0] edge_line       = edge_read_above ? edge_above_line : LINE_LEFT + 4'd3;
+    wire [4:0] edge_base       = edge_read_above ? block_x[6:2] : block_y[6:2];
+    wire [5:0] edge_offset     = (edge_read_above && size_code == 3'd1) ? 6'd62 : {2'd0, edge_read_index, 2'd0};
+    wire [5:0] edge_position   = {1'b0, edge_base} + edge_offset;
 
     // CAPTURE READS
     wire       capture_want     = (state == ST_CAPTURE) & (capture_pending != 2'd0);
@@ -1270,7 +1292,9 @@ module engine_ctrl (
 
     // STORE ARBITRATION
     // A gathered response cannot wait, so it always wins. Reconstruction writes
-    // come last because the rec port can be held off.
+    // come last because the rec port can be held off. The down-sampler's edge
+    // reads follow the write-back reads, since a write-back word that misses
+    // its slot holds up the next row by four cycles.
     wire [3:0] gather_line = (gather_head[4] ? LINE_CHROMA_ABOVE : LINE_ABOVE) + {3'd0, gather_head[3]};
     wire gather_write_want = gather_response;
     wire rec_write_want    = want_write0 | want_write1 | want_write2;
@@ -1279,14 +1303,19 @@ module engine_ctrl (
     wire grant_capture     = ~grant_gather & ~grant_reference & capture_want;
     wire grant_fetch       = ~grant_gather & ~grant_reference & ~capture_want & fetch_want;
     assign wb_grant        = ~grant_gather & ~grant_reference & ~capture_want & ~fetch_want & wb_want;
-    assign rec_write_grant = ~grant_gather & ~grant_reference & ~capture_want & ~fetch_want & ~wb_want & rec_write_want;
+    wire grant_edge        = ~grant_gather & ~grant_reference & ~capture_want & ~fetch_want & ~wb_want & edge_read_request;
+    assign rec_write_grant = ~grant_gather & ~grant_reference & ~capture_want & ~fetch_want & ~wb_want &
+                             ~edge_read_request & rec_write_want;
+    assign edge_read_grant = grant_edge;
     assign capture_grant   = grant_capture;
     assign fetch_grant     = grant_fetch;
     assign ref_read_grant  = grant_reference;
     assign ref_return_valid = store_read_valid & (store_read_tag[6:4] == OWNER_REF);
+    assign edge_return_valid = store_read_valid & (store_read_tag[6:4] == OWNER_EDGE);
 
     always @(*) begin
-        store_request_valid     = grant_gather | grant_reference | grant_capture | grant_fetch | wb_grant | rec_write_grant;
+        store_request_valid     = grant_gather | grant_reference | grant_capture | grant_fetch | wb_grant | grant_edge |
+                                  rec_write_grant;
         store_request_write     = grant_gather | rec_write_grant;
         store_request_diagonal  = 1'b0;
         store_request_reverse   = 1'b0;
@@ -1319,6 +1348,11 @@ module engine_ctrl (
             store_request_line_high = wb_line_high;
             store_request_position  = wb_position;
             store_request_tag       = {OWNER_WB, 4'd0};
+        end else if (grant_edge) begin
+            store_request_line_low  = edge_line;
+            store_request_line_high = edge_line;
+            store_request_position  = edge_position;
+            store_request_tag       = {OWNER_EDGE, 1'b0, edge_read_above, edge_read_index};
         end else if (rec_write_grant) begin
             if (want_write0) begin
                 store_request_diagonal  = write0_diagonal;
@@ -1354,6 +1388,10 @@ module engine_ctrl (
             tracker_settle <= tracker_settle - 2'd1;
         end
     end
+
+    // The tracker passes the predecessor's gathered count on past a first row. row_first loads with trk_row
+    // and holds while the partition clock is stopped.
+    assign trk_first = row_first;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -8,6 +8,17 @@ module luma_downsample (
     input  wire [2:0]   size_code,
     input  wire         chroma_format,
     input  wire         collocated,
+    input  wire         left_available,         // availL
+    input  wire         above_available,        // availT
+
+    output wire         edge_read_request,
+    output wire         edge_read_above,
+    output wire [1:0]   edge_read_index,
+    input  wire         edge_read_grant,
+    input  wire         edge_return_valid,
+    input  wire         edge_return_above,
+    input  wire [1:0]   edge_return_index,
+    input  wire [159:0] edge_return_data,
 
     input  wire         luma_valid,
     input  wire [159:0] luma_data,
@@ -27,8 +38,12 @@ module luma_downsample (
     reg       format_422;
     reg       five_tap;
     reg       size_8;
-    reg [1:0] segment_last;                        // luma beats per row minus one
+    reg [1:0] segment_last;                        // luma beats per row minus one, also left chunks minus one
     reg [8:0] beats_left;
+    reg       left_taps;                           // column -1 read from the store
+    reg       above_taps;                          // five taps with row -1 read from the store
+
+    wire      start_above = collocated & ~chroma_format & above_available;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -36,11 +51,15 @@ module luma_downsample (
             five_tap     <= 1'b0;
             size_8       <= 1'b0;
             segment_last <= 2'd0;
+            left_taps    <= 1'b0;
+            above_taps   <= 1'b0;
         end else if (start) begin
             format_422   <= chroma_format;
             five_tap     <= collocated & ~chroma_format;
             size_8       <= (size_code == 3'd1);
             segment_last <= (size_code == 3'd4) ? 2'd3 : (size_code == 3'd3) ? 2'd1 : 2'd0;
+            left_taps    <= left_available;
+            above_taps   <= start_above;
         end
     end
 
@@ -49,6 +68,9 @@ module luma_downsample (
     reg  [5:0] row;                                // luma row, or row pair for 8x8
     reg  [8:0] accept_word;
     reg  [2:0] accept_offset;
+    reg        chunk_ready;                        // chunk holds column -1 of rows 16*chunk_index on
+    reg  [1:0] chunk_index;
+    reg        above_pending;                      // segments of row -1 not yet in the partial sums
 
     wire       produce = format_422 | size_8 | row[0];
     wire       count_4 = size_8 & ~format_422;
@@ -62,7 +84,16 @@ module luma_downsample (
     wire [9:0] ring_limit  = {1'b0, read_word} + 10'd256;
     wire       ring_space  = (next_last < ring_limit);
 
-    assign luma_ready = (beats_left != 9'd0) & ring_space;
+    // A row's first beat waits for the chunk that holds its left sample, and
+    // every beat waits until row -1 is in the partial sums. The first row of a
+    // chunk may take its sample from the read data as the chunk arrives.
+    wire [3:0] left_row      = size_8 ? {row[2:0], 1'b0} : row[3:0];
+    wire       chunk_current = chunk_ready & (chunk_index == row[5:4]);
+    wire       chunk_bypass  = edge_return_valid & ~edge_return_above & (edge_return_index == row[5:4]) &
+                               (left_row == 4'd0);
+    wire       edge_ok       = ~above_pending & (~left_taps | (segment != 2'd0) | chunk_current | chunk_bypass);
+
+    assign luma_ready = (beats_left != 9'd0) & ring_space & edge_ok;
 
     // Word and offset of the down-sampled position after this beat
     reg  [8:0] advance_word;
@@ -116,6 +147,109 @@ module luma_downsample (
         end
     end
 
+    // EDGE READS
+    // Column -1 is read 16 rows at a time into the chunk register, and the
+    // next chunk only once every row of the present one has been taken. For
+    // five taps row -1 is read first, 16 samples at a time, and each read
+    // passes stage A as an odd row without output, so that its even samples
+    // wait in the partial sums as the upper taps of row 0.
+    reg         edge_active;                       // reads left to issue
+    reg         edge_above;
+    reg  [1:0]  edge_index;
+    reg         inject;
+    reg  [1:0]  inject_segment;
+    reg  [159:0] chunk;
+
+    wire [1:0] chunk_wanted = row[5:4] + {1'b0, (segment != 2'd0) & (row[3:0] == 4'd15)};
+    wire       edge_issue   = edge_read_request & edge_read_grant;
+
+    assign edge_read_request = edge_active & (edge_above | (edge_index == chunk_wanted));
+    assign edge_read_above   = edge_above;
+    assign edge_read_index   = edge_index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            edge_active   <= 1'b0;
+            edge_above    <= 1'b0;
+            edge_index    <= 2'd0;
+            chunk_ready   <= 1'b0;
+            chunk_index   <= 2'd0;
+            above_pending <= 1'b0;
+            inject        <= 1'b0;
+        end else if (start) begin
+            edge_active   <= left_available | start_above;
+            edge_above    <= start_above;
+            edge_index    <= 2'd0;
+            chunk_ready   <= 1'b0;
+            chunk_index   <= 2'd0;
+            above_pending <= start_above;
+            inject        <= 1'b0;
+        end else begin
+            if (edge_issue) begin
+                if (edge_index == segment_last) begin
+                    edge_active <= edge_above & left_taps;
+                    edge_above  <= 1'b0;
+                    edge_index  <= 2'd0;
+                end else begin
+                    edge_index  <= edge_index + 2'd1;
+                end
+            end
+            if (edge_issue && !edge_above) begin
+                chunk_ready <= 1'b0;
+                chunk_index <= edge_index;
+            end else if (edge_return_valid && !edge_return_above) begin
+                chunk_ready <= 1'b1;
+            end
+            inject <= edge_return_valid & edge_return_above;
+            if (inject && inject_segment == segment_last) begin
+                above_pending <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        inject_segment <= edge_return_index;
+    end
+
+    wire chunk_clk;
+
+    pitaya_clock_gate u_cg_chunk (
+        .clk         (clk),
+        .enable      (edge_return_valid),
+        .test_enable (test_enable),
+        .gated_clk   (chunk_clk)
+    );
+
+    always @(posedge chunk_clk) begin
+        chunk <= edge_return_data;
+    end
+
+    // Left samples of a beat: column -1 of its row, and of its second row for 8x8
+    wire [9:0]  left_stored = left_taps ? chunk[10 * left_row +: 10] : luma_data[9:0];
+    wire [9:0]  left_below  = left_taps ? chunk[20 * row[1:0] + 10 +: 10] : luma_data[89:80];
+    wire [9:0]  left_first  = chunk_bypass ? edge_return_data[9:0] : left_stored;
+    wire [9:0]  left_second = chunk_bypass ? edge_return_data[19:10] : left_below;
+
+    // An injected segment replaces the even lanes, which hold the centre taps.
+    reg  [159:0] beat_data;
+    integer      even_lane;
+
+    always @(*) begin
+        beat_data = luma_data;
+        for (even_lane = 0; even_lane < 16; even_lane = even_lane + 2) begin
+            if (inject) begin
+                beat_data[10 * even_lane +: 10] = chunk[10 * even_lane +: 10];
+            end
+        end
+    end
+
+    // Edge sample order
+    edge_samples_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
+        !accept || (!above_pending && (!left_taps || segment != 2'd0 || chunk_current || chunk_bypass)));
+
+    edge_chunk_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
+        !(edge_return_valid && !edge_return_above) || (edge_return_index == chunk_wanted));
+
     // STAGE A: BEAT REGISTER
     reg         a_valid;
     reg [159:0] a_data;
@@ -128,12 +262,16 @@ module luma_downsample (
     reg [2:0]   a_offset;
     reg         a_count_4;
     reg         a_last;
+    reg [9:0]   a_left_first;
+    reg [9:0]   a_left_second;
+
+    wire beat_load = accept | inject;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             a_valid <= 1'b0;
         end else begin
-            a_valid <= accept;
+            a_valid <= beat_load;
         end
     end
 
@@ -141,18 +279,20 @@ module luma_downsample (
 
     pitaya_clock_gate u_cg_beat (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (beat_load),
         .test_enable (test_enable),
         .gated_clk   (beat_clk)
     );
 
     always @(posedge beat_clk) begin
-        a_data          <= luma_data;
-        a_produce       <= produce;
+        a_data          <= beat_data;
+        a_produce       <= produce & ~inject;
         a_segment_first <= (segment == 2'd0);
-        a_segment       <= segment;
-        a_row_odd       <= row[0];
-        a_row_zero      <= (row == 6'd0);
+        a_segment       <= inject ? inject_segment : segment;
+        a_row_odd       <= row[0] | inject;
+        a_row_zero      <= (row == 6'd0) & ~above_taps;
+        a_left_first    <= left_first;
+        a_left_second   <= left_second;
         a_word          <= accept_word;
         a_offset        <= accept_offset;
         a_count_4       <= count_4;
@@ -162,7 +302,7 @@ module luma_downsample (
     // STAGE B: FILTERS
     // The even row of a 4:2:0 pair is kept as 32 partial sums, which the odd
     // row completes. For the five-tap filter an entry also carries the odd
-    // row above (2yc-1) between the two uses.
+    // row above (2yc-1) between the two uses, and row -1 before row 0.
     reg  [9:0]   last_sample;                      // column 16*segment-1 of the current row
     wire [415:0] partial;
     wire [95:0]  sum_3;
@@ -180,9 +320,9 @@ module luma_downsample (
             wire [11:0] lower_sum;
 
             if (pair == 0) begin : g_first
-                assign left = a_segment_first ? a_data[9:0] : last_sample;
+                assign left = a_segment_first ? a_left_first : last_sample;
             end else if (pair == 4) begin : g_middle
-                assign left = size_8 ? a_data[89:80] : a_data[79:70];
+                assign left = size_8 ? a_left_second : a_data[79:70];
             end else begin : g_inner
                 assign left = a_data[20 * pair - 10 +: 10];
             end

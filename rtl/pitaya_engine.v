@@ -32,6 +32,7 @@ module pitaya_engine (
     trk_row_valid,
     trk_gathered,
     trk_written,
+    trk_first,
     pred_written,
     pred_gathered,
     busy,
@@ -79,6 +80,7 @@ module pitaya_engine (
     output wire                       trk_row_valid;
     output wire [6:0]                 trk_gathered;
     output wire [6:0]                 trk_written;
+    output wire                       trk_first;
     input  wire [6:0]                 pred_written;
     input  wire [6:0]                 pred_gathered;
 
@@ -238,6 +240,13 @@ module pitaya_engine (
     wire         unit_collocated;
     wire         unit_ctu_top_edge;
     wire         unit_neighbours;
+    wire         unit_avail_left;
+    wire         unit_avail_above;
+    wire         edge_read_request;
+    wire         edge_read_above;
+    wire [1:0]   edge_read_index;
+    wire         edge_read_grant;
+    wire         edge_return_valid;
     wire         ds_luma_valid;
     wire [159:0] ds_luma_data;
     wire         ds_luma_ready;
@@ -273,6 +282,16 @@ module pitaya_engine (
         .size_code         (unit_size_code),
         .chroma_format     (unit_chroma_format),
         .collocated        (unit_collocated),
+        .left_available    (unit_avail_left),
+        .above_available   (unit_avail_above),
+        .edge_read_request (edge_read_request),
+        .edge_read_above   (edge_read_above),
+        .edge_read_index   (edge_read_index),
+        .edge_read_grant   (edge_read_grant),
+        .edge_return_valid (edge_return_valid),
+        .edge_return_above (store_read_tag[2]),
+        .edge_return_index (store_read_tag[1:0]),
+        .edge_return_data  (store_read_data),
         .luma_valid        (ds_luma_valid),
         .luma_data         (ds_luma_data),
         .luma_ready        (ds_luma_ready),
@@ -364,6 +383,7 @@ module pitaya_engine (
         .trk_row_valid           (trk_row_valid),
         .trk_gathered            (trk_gathered),
         .trk_written             (trk_written),
+        .trk_first               (trk_first),
         .busy                    (busy),
         .blk_done                (blk_done),
         .pic_done                (pic_done),
@@ -412,6 +432,13 @@ module pitaya_engine (
         .ds_luma_data            (ds_luma_data),
         .ds_luma_ready           (ds_luma_ready),
         .ds_busy                 (ds_busy),
+        .unit_avail_left         (unit_avail_left),
+        .unit_avail_above        (unit_avail_above),
+        .edge_read_request       (edge_read_request),
+        .edge_read_above         (edge_read_above),
+        .edge_read_index         (edge_read_index),
+        .edge_read_grant         (edge_read_grant),
+        .edge_return_valid       (edge_return_valid),
         .pick_valid              (pick_valid),
         .pick_left               (pick_left),
         .pick_first              (pick_first),

@@ -222,6 +222,7 @@ module pitaya_top (
     wire [3:0]   trk_row_valid;
     wire [27:0]  trk_gathered;
     wire [27:0]  trk_written;
+    wire [3:0]   trk_first;
     wire [27:0]  pred_gathered;
     wire [27:0]  pred_written;
     wire [3:0]   engine_busy;
@@ -268,6 +269,7 @@ module pitaya_top (
         .trk_row_valid (trk_row_valid[0]),
         .trk_gathered  (trk_gathered[6:0]),
         .trk_written   (trk_written[6:0]),
+        .trk_first     (trk_first[0]),
         .pred_written  (pred_written[6:0]),
         .pred_gathered (pred_gathered[6:0]),
         .busy          (engine_busy[0]),
@@ -308,6 +310,7 @@ module pitaya_top (
         .trk_row_valid (trk_row_valid[1]),
         .trk_gathered  (trk_gathered[13:7]),
         .trk_written   (trk_written[13:7]),
+        .trk_first     (trk_first[1]),
         .pred_written  (pred_written[13:7]),
         .pred_gathered (pred_gathered[13:7]),
         .busy          (engine_busy[1]),
@@ -348,6 +351,7 @@ module pitaya_top (
         .trk_row_valid (trk_row_valid[2]),
         .trk_gathered  (trk_gathered[20:14]),
         .trk_written   (trk_written[20:14]),
+        .trk_first     (trk_first[2]),
         .pred_written  (pred_written[20:14]),
         .pred_gathered (pred_gathered[20:14]),
         .busy          (engine_busy[2]),
@@ -388,6 +392,7 @@ module pitaya_top (
         .trk_row_valid (trk_row_valid[3]),
         .trk_gathered  (trk_gathered[27:21]),
         .trk_written   (trk_written[27:21]),
+        .trk_first     (trk_first[3]),
         .pred_written  (pred_written[27:21]),
         .pred_gathered (pred_gathered[27:21]),
         .busy          (engine_busy[3]),
@@ -494,6 +499,7 @@ module pitaya_top (
         .trk_row_valid       (trk_row_valid),
         .trk_gathered        (trk_gathered),
         .trk_written         (trk_written),
+        .trk_first           (trk_first),
         .pred_gathered       (pred_gathered),
         .pred_written        (pred_written),
         .slot_owner          (slot_owner),

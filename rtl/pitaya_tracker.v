@@ -7,6 +7,7 @@ module pitaya_tracker (
     input  wire [3:0]   trk_row_valid,
     input  wire [27:0]  trk_gathered,
     input  wire [27:0]  trk_written,
+    input  wire [3:0]   trk_first,
     output wire [27:0]  pred_gathered,
     output wire [27:0]  pred_written,
 
@@ -53,12 +54,14 @@ module pitaya_tracker (
     reg [3:0]  row_valid_q;
     reg [27:0] gathered_q;
     reg [27:0] written_q;
+    reg [3:0]  first_q;
 
     always @(posedge clk) begin
         row_q <= trk_row;
         row_valid_q <= trk_row_valid;
         gathered_q <= trk_gathered;
         written_q <= trk_written;
+        first_q <= trk_first;
     end
 
     // ROW RELATION
@@ -108,6 +111,64 @@ module pitaya_tracker (
         written_delayed <= written_q;
     end
 
+    // GATHERED COUNT WALK
+    // A first row gathers nothing, so the row after it must wait for what the
+    // rows before it have gathered, through any run of one-row pictures. Engine e
+    // on row g looks at engines e-1 to e-3 for rows g-1 to g-3 and takes the
+    // count of the nearest row that gathers. An engine already on a later row has
+    // finished its row there, but whether that row was a first row is no longer
+    // known, so the walk goes on past it. Four rows back lies the receiving
+    // engine's own finished row, and rows before 0 do not exist, so both count
+    // as all done. The walk is decoded from the same registered snapshot as the
+    // counts, into a select that the count leaves through alone.
+    reg [3:0]  walk_all;
+    reg [11:0] walk_source;
+    reg [3:0]  walk_all_next;
+    reg [11:0] walk_source_next;
+    reg [15:0] walk_row;
+    reg [15:0] walk_offset;
+    reg        walk_done;
+    reg [2:0]  walk_hop;
+
+    always @(*) begin : gathered_walk
+        integer engine;
+        integer hop;
+        integer source;
+        for (engine = 0; engine < 4; engine = engine + 1) begin
+            walk_row = row_q[16*engine +: 16];
+            walk_done = 1'b1;
+            walk_hop = 3'd0;
+            for (hop = 3; hop > 0; hop = hop - 1) begin
+                source = (engine + 4 - hop) % 4;
+                walk_offset = row_q[16*source +: 16] + hop - walk_row;
+                if (walk_row < hop) begin
+                    walk_done = 1'b1;
+                    walk_hop = 3'd0;
+                end else if (row_valid_q[source] && walk_offset == 16'd0) begin
+                    if (!first_q[source]) begin
+                        walk_done = 1'b0;
+                        walk_hop = 3'd1 << (hop - 1);
+                    end
+                end else if (!(row_valid_q[source] && !walk_offset[15])) begin
+                    walk_done = 1'b0;
+                    walk_hop = 3'd0;
+                end
+            end
+            walk_all_next[engine] = walk_done;
+            walk_source_next[3*engine +: 3] = walk_hop;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            walk_all <= 4'd0;
+            walk_source <= 12'd0;
+        end else begin
+            walk_all <= walk_all_next;
+            walk_source <= walk_source_next;
+        end
+    end
+
     // PREDECESSOR PROGRESS
     reg [6:0] pred_gathered_select [0:3];
     reg [6:0] pred_written_select [0:3];
@@ -115,14 +176,15 @@ module pitaya_tracker (
     always @(*) begin : predecessor_select
         integer engine;
         for (engine = 0; engine < 4; engine = engine + 1) begin
+            pred_gathered_select[engine] = {7{walk_all[engine]}} |
+                ({7{walk_source[3*engine]}} & gathered_delayed[7*((engine + 3) % 4) +: 7]) |
+                ({7{walk_source[3*engine + 1]}} & gathered_delayed[7*((engine + 2) % 4) +: 7]) |
+                ({7{walk_source[3*engine + 2]}} & gathered_delayed[7*((engine + 1) % 4) +: 7]);
             if (row_zero[engine] || pred_later[engine]) begin
-                pred_gathered_select[engine] = ALL_DONE;
                 pred_written_select[engine] = ALL_DONE;
             end else if (pred_same[engine]) begin
-                pred_gathered_select[engine] = gathered_delayed[7*((engine + 3) % 4) +: 7];
                 pred_written_select[engine] = written_delayed[7*((engine + 3) % 4) +: 7];
             end else begin
-                pred_gathered_select[engine] = 7'd0;
                 pred_written_select[engine] = 7'd0;
             end
         end
@@ -197,5 +259,50 @@ module pitaya_tracker (
 
     linebuf_gate_with_engines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         (engine_enable_q == 4'd0) || linebuf_enable_q);
+
+    // GATHERED COUNT RULES
+    // The select is judged on the snapshot that it was decoded from, one edge
+    // back. A predecessor on row g-1 that gathers passes its own count, and a
+    // row g-2 that gathers bounds the count passed through a first row g-1 or
+    // past an engine that has left row g-1.
+    genvar receiver;
+
+    generate
+        for (receiver = 0; receiver < 4; receiver = receiver + 1) begin : gathered_rules
+            localparam integer NEAR = (receiver + 3) % 4;
+            localparam integer FAR = (receiver + 2) % 4;
+
+            reg [15:0] own_seen;
+            reg [15:0] near_offset;
+            reg [15:0] far_offset;
+            reg        near_valid;
+            reg        far_valid;
+            reg        near_first;
+            reg        far_first;
+
+            // Snapshot of the relation, for the checks only
+            always @(posedge clk) begin
+                own_seen <= row_q[16*receiver +: 16];
+                near_offset <= row_q[16*NEAR +: 16] + 16'd1 - row_q[16*receiver +: 16];
+                far_offset <= row_q[16*FAR +: 16] + 16'd2 - row_q[16*receiver +: 16];
+                near_valid <= row_valid_q[NEAR];
+                far_valid <= row_valid_q[FAR];
+                near_first <= first_q[NEAR];
+                far_first <= first_q[FAR];
+            end
+
+            wire near_on_row = near_valid && (near_offset == 16'd0);
+            wire near_left = near_valid && !near_offset[15] && (near_offset != 16'd0);
+            wire far_gathers = far_valid && (far_offset == 16'd0) && !far_first;
+
+            gathering_predecessor_passes_own: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
+                !($past(rst_n) && own_seen >= 16'd1 && near_on_row && !near_first) ||
+                (pred_gathered_select[receiver] == gathered_delayed[7*NEAR +: 7]));
+
+            first_or_left_row_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
+                !($past(rst_n) && own_seen >= 16'd2 && far_gathers && ((near_on_row && near_first) || near_left)) ||
+                (pred_gathered_select[receiver] <= gathered_delayed[7*FAR +: 7]));
+        end
+    endgenerate
 
 endmodule
