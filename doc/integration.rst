@@ -178,6 +178,12 @@ shift    1          1        clk at 10 ns (100 MHz), all clock gates open, clk_r
 capture  1          0        as shift
 =======  =========  =======  ==================================================================
 
+The hand-off SDCs of shift and capture time test_mode (10% of the period) and, in shift, scan_en (50%) as
+inputs with their hold checks, and hold neither at 1. A chip-level run on OpenSTA must keep it so: with a case
+analysis of 1 on the test enable of a clock gate, the timer passes no clock through the gate, and the flops
+behind it (every partition, the register file, the dispatch queue, the channel and the engines' register
+groups) go untimed.
+
 The block has twelve scan chains, each inside one level, and the top wires the partition chains straight to
 its scan ports. A partition chain lies behind the partition's clock gate. In the engine it also takes the
 flops behind the register gates, which scan_en holds open in shift and the engine's tree clocks together with

@@ -379,12 +379,14 @@ CCLM prediction
 ---------------
 
 The engine predicts chroma as the standard's INTRA_LT_CCLM mode (Versatile Video Coding (ITU-T H.266),
-clause 8.4.5.2.14), with the block's own luma padded inside the block. All arithmetic is on integers, and >> is
-an arithmetic shift.
+clause 8.4.5.2.14). All arithmetic is on integers, and >> is an arithmetic shift.
 
 Y[i][j] is luma at column i and row j relative to the block origin (xa, ya). The block's own luma comes from
-its rec{n} beats, and a coordinate outside 0 to S-1 is clamped into the block. Negative coordinates in the
-neighbour formulas below are picture samples left of or above the block.
+its rec{n} beats. In the down-sampling below, Y[-1][j] is the reconstructed column left of the block when
+availL (see Neighbours), and Y[0][j] otherwise, and Y[i][-1] is the row above when availT, and Y[i][0]
+otherwise. No other
+coordinate outside the block occurs there. Negative coordinates in the neighbour formulas further down are
+picture samples left of or above the block.
 
 Down-sampling, for each chroma position (xc, yc):
 
@@ -597,7 +599,8 @@ Where requests meet
      - the last rows of one picture, the first rows of the next
      - The same rules apply in global rows. The last row of a picture writes nothing back. Row 0 of the next
        picture writes back CTU c only after the previous picture's last row has gathered range c+1 or
-       finished its gathers.
+       finished its gathers. A picture one row high gathers nothing, so after one or more of them the rule
+       applies to the last row before them.
    * - Line-buffer access slot
      - gathers and write-backs of the four engines
      - One access a cycle, and each cycle belongs to one engine in turn, so requests never contend. Accesses
@@ -745,10 +748,16 @@ Engine ports
      - 7
      - ranges written back by this row (0 to W), counted when a range's last word is loaded into lb_req, 127
        once the row's write-backs are done (a last row: once the row is finished)
+   * - trk_first
+     - out
+     - 1
+     - the current row is the first of its picture (r = 0). It changes with trk_row and holds while the
+       partition clock is stopped.
    * - pred_gathered, pred_written
      - in
      - 7, 7
-     - trk_gathered and trk_written of row g-1, from the tracker
+     - trk_gathered of the nearest earlier row that gathers (below) and trk_written of row g-1, from the
+       tracker
    * - busy
      - out
      - 1
@@ -771,11 +780,19 @@ Before the first block of CTU c in a row with r > 0, the engine gathers range c+
 as well when c is 0. It may gather range k only when pred_written is at least k+1 or is 127. After CTU c is
 complete, and unless the row is the last of its picture, it writes back luma range c and chroma range c, but
 only when pred_gathered is at least c+2 or is 127. For a first row the predecessor is the previous picture's
-last row.
+last row, or the last row that gathers before any one-row pictures between them.
 
-The tracker gives engine e at row g (from trk_row) the counts of its predecessor p = (e-1) mod 4 as follows:
-127 when g is 0, or when p is on a later row ((trk_row[p] - (g-1)) mod 2^16 in 1 to 32767). p's own counts
-when trk_row[p] = g-1. 0 otherwise, that is, when p has not yet reached row g-1 or has no valid row.
+The tracker gives engine e at row g (from trk_row) the written count of its predecessor p = (e-1) mod 4 as
+follows: 127 when g is 0, or when p is on a later row ((trk_row[p] - (g-1)) mod 2^16 in 1 to 32767). p's own
+count when trk_row[p] = g-1. 0 otherwise, that is, when p has not yet reached row g-1 or has no valid row.
+
+The gathered count is found by a walk over rows g-1, g-2 and g-3, nearest first, on engines q = (e-k) mod 4
+for row g-k. When trk_row[q] = g-k and trk_first[q] is low, the count is trk_gathered[q]. When trk_row[q] =
+g-k and trk_first[q] is high, or q is on a later row, the walk goes on to row g-k-1. When q has not reached
+row g-k or has no valid row, the count is 0. A walk past row g-3, the receiving engine's own finished row, or
+below row 0 gives 127. An engine on a later row has finished the row in question, but the tracker no longer
+knows whether it was a first row, so the walk passes it rather than taking it as done. The walk is decoded
+from the same registered snapshot as the counts, so pred_gathered has the same two-edge lag as pred_written.
 
 Line buffer ports
 ~~~~~~~~~~~~~~~~~

@@ -245,6 +245,10 @@ names its clock port clk.
 Setup is closed at SS, hold at SS and FF and power at TT. Derates are 5% early and late, and 10% on the SRAMs,
 which have only a typical view.
 
+The constraints of the test modes time test_mode, and scan_en in shift, as inputs with their hold checks
+instead of holding them at 1. The timer passes no clock through a clock gate whose test enable is held at 1,
+so holding them would leave the flops behind every gate untimed in shift and capture.
+
 rst_n resets the core domain and reg_rst_n the register domain. Each passes a two-stage pitaya_sync on clk
 (u_sync_rst, u_sync_reg_rst) and then acts as a synchronous reset, because the kit's scan flops have no
 asynchronous reset. The register domain's reset comes from a synchroniser on clk and is registered again on
@@ -397,8 +401,12 @@ predictor's output register.
      - a left read returning for a 4x4 block
    * - u_ds
      - beat
-     - 180
-     - a luma beat accepted
+     - 200
+     - a luma beat accepted, or a segment of row -1 entering the partial sums
+   * - u_ds
+     - chunk
+     - 160
+     - a read of column -1 or row -1 returning from the neighbour store
    * - u_ds
      - samples
      - 94
@@ -424,7 +432,7 @@ predictor's output register.
      - 4 x 61
      - a push into that output buffer entry
 
-That is 27 gates for 2,583 registers. Groups under 40 registers keep their load gates, since a gate and its
+That is 28 gates for 2,763 registers. Groups under 40 registers keep their load gates, since a gate and its
 branch of the tree cost about as much as the load gates of a small group.
 
 * **Test enable.** The gates' test enable is the engine's scan_en, since the engine has no test_mode port.
@@ -525,6 +533,9 @@ Rules, all in global rows:
   picture the gather rule already ensures this. At a picture boundary it keeps row 0 of the next picture from
   destroying samples that the previous picture's last row has not gathered, and keeps the previous picture's
   second-last row from overwriting row 0's samples in the shared word.
+* A first row gathers nothing, so in the rule above it stands for the nearest earlier row that gathers. After
+  one or more pictures one CTU row high, row 0 of the next picture waits for the last row before them. The
+  tracker passes the count on from its own registers, so the engine of a one-row picture may stop its clock.
 * Row g+4 starts only after every command of row g, so no engine holds two rows.
 
 The engines keep three more rules, which the ordering models show to be needed:
@@ -555,7 +566,10 @@ Units, hardest first:
    with its own component's model, pipelined for 909 ps. A pair reads one down-sampled sample, so the banks
    supply CCLM_LANES/2 samples a cycle.
 3. luma_downsample (u_ds) filters the block's luma for 4:2:0 (six taps, or five for collocated chroma) and for
-   4:2:2 (three taps, horizontal) at the rec port's rate, and owns the down-sampled luma banks.
+   4:2:2 (three taps, horizontal) at the rec port's rate, and owns the down-sampled luma banks. It reads
+   column -1 of the block from the neighbour store 16 rows at a time, and for five taps row -1 before the
+   block's luma. Each read of row -1 passes the filter as an odd row without output, so its samples wait in
+   the partial sums as the upper taps of row 0.
 4. ref_builder (u_ref) assembles the 4S+1 samples, substitutes unavailable ones, filters where asked and
    streams 16 samples a cycle.
 5. nbr_store (u_nbr) keeps the four nearest reconstructed rows and columns and the gathered above rows, and
@@ -1046,9 +1060,9 @@ Line-buffer ordering
 Four engines share one row, so the order of write-backs and gathers is the line manager's main job. It was
 model-checked in Murphi before the tracker and line-buffer RTL: one model of the tracker's messages and one of
 the gather pipeline edge by edge, at two engines, three CTU columns and two pictures of two rows, the smallest
-size at which requests collide and a picture boundary occurs, and at three and four engines as well. The
-models, their runs, what they leave out and the bench tests drawn from them are in the document Line buffer
-ordering. make model runs them outside CI.
+size at which requests collide and a picture boundary occurs, at three and four engines, and with pictures one
+CTU row high between two others. The models, their runs, what they leave out and the bench tests drawn from
+them are in the document Line buffer ordering. make model runs them outside CI.
 
 Every configuration passes with the rules of Write-back and wavefront, those that the engines keep included,
 and each deliberate fault fails with its own message. The findings:
@@ -1056,6 +1070,11 @@ and each deliberate fault fails with its own message. The findings:
 * The weaker picture-boundary rule (row 0 of a picture writes back CTU c once the previous picture's last row
   has gathered range c) destroys data in the shared words 10 and 21. With three engines it also lets the
   previous picture's second-last row put its samples over row 0's. The rule with range c+1 is safe.
+* A first row that reports all its gathers done at once lets row 0 of the picture after a one-row picture
+  write back before the rows ahead of it have gathered. So does a walk that takes an engine on a later row
+  as done, since that engine may have run a one-row picture. The walk of Write-back and wavefront passes at
+  pictures of 3, 1 and 2 rows, of 2, 1 and 4 rows and of 2, 1, 1 and 2 rows, and a walk one hop shorter
+  fails at the last.
 * The write-back wait binds only at a picture's first row. Elsewhere the gather rule implies it, so the
   uniform rule costs nothing.
 * The tail-register merge is needed. The above-right merge has no observable effect (see Write-back and
@@ -1077,14 +1096,14 @@ pictures of one row and widths other than 3 and 4 CTUs are not modelled either.
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``0ae6c6d``, the engine's register gates (section Clock gating), the one RTL
-change of the area recovery and its last RTL commit. The freeze before it was commit ``2edcb89``, the last
-change that the first full pass called for (the storage clock gates of the top, DR-17, and the gated scan
-outputs, DR-18). Every level is built from its sources and signed off whole in each release (run records
-Release 1.3 and Area recovery). A later RTL change needs a reason from a report, a review or a failing test,
-given in its commit and in a run record, and takes every level it touches through the flow and sign-off
-again. Layout scripts and constraints are not frozen. The testbenches, the case generator and the
-reference model are locked with the sign-off limits.
+The RTL is frozen from commit ``810b4cc``, which mends two functional defects: the CCLM down-sampling at the
+block's left and top edges (section Decisions, and the interface specification, CCLM prediction) and the
+gathered count after a picture one CTU row high (section Write-back and wavefront). The freeze before it was
+commit ``0ae6c6d``, the engine's register gates of the area recovery. Every level is built from its sources
+and signed off whole in each release (run records Release 2.0 and Release 2.1). A later RTL change needs a
+reason from a report, a review or a failing test, given in its commit and in a run record, and takes every
+level it touches through the flow and sign-off again. Layout scripts and constraints are not frozen. The
+testbenches, the case generator and the reference model are locked with the sign-off limits.
 
 Decisions
 ---------
@@ -1121,5 +1140,6 @@ Decisions
 * The down-sampled luma banks are a ring of 256 words, so a 4:2:2 64x64 block streams through them.
 * The neighbour store holds four samples a word, so every access is whole words, and keeps two gathered
   ranges.
-* The block's own luma is padded by replication inside the block for down-sampling, and only one luma row
-  above is used at a CTU's top edge.
+* The block's own down-sampling takes column -1 and, for five taps, row -1 from the neighbour store where
+  they are available, as the standard does, and pads from the block only where they are not. Only one luma
+  row above is used at a CTU's top edge.
