@@ -586,7 +586,8 @@ Where requests meet
        stage, and every later command waits behind it. cmd_ready falls once a second command is taken
        behind it, so 10 commands after the engine stops taking commands, and rises in the cycle after the
        engine frees an entry. An engine held at its outputs takes up to 3 commands beyond its running block
-       into its own queue first. Commands reach each engine in stream order. How far the engines run apart is free.
+       into its own queue first. Commands reach each engine in stream order. How far the engines run apart
+       is free.
    * - Line-buffer range c
      - write-back of CTU c by row g, gathers of range c by row g+1
      - Row g+1 gathers range k only after row g has written back ranges 0 to k or has finished its row, so
