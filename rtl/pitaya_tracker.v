@@ -65,12 +65,15 @@ module pitaya_tracker (
     end
 
     // ROW RELATION
-    // Engine e works on row g and reads the progress of engine e-1, which must be
-    // on row g-1. Rows count on across pictures and wrap at 2^16, so the
-    // predecessor is ahead when its row minus g lies in 0 to 32766. The compare
-    // takes most of a cycle, so its result and the counts are registered here,
-    // and pred_* leave through the count select alone. The engines register
-    // pred_* on arrival, within the 70% that the top has of that port.
+    // Engine e works on row g and reads the progress of rows g-1 to g-3 on the
+    // engines before it. Global row g runs on engine g mod 4, so the relation of
+    // two engines' rows follows from their rows divided by four, and one 14-bit
+    // difference for each pair of engines serves every comparison. Rows count on
+    // across pictures and wrap at 2^16, so an engine is ahead of row g-k when it
+    // is 4 to 32764 rows on. The compare takes most of a cycle, so its result and
+    // the counts are registered here, and pred_* leave through the count select
+    // alone. The engines register pred_* on arrival, within the 70% that the top
+    // has of that port.
     reg [3:0]  row_zero;
     reg [3:0]  pred_later;
     reg [3:0]  pred_same;
@@ -79,21 +82,45 @@ module pitaya_tracker (
     reg [3:0]  row_zero_next;
     reg [3:0]  pred_later_next;
     reg [3:0]  pred_same_next;
-    reg [15:0] own_row;
-    reg [15:0] pred_row;
-    reg [15:0] row_difference;
-    reg        pred_valid;
+    reg [13:0] pair_difference [0:3][0:3];          // row/4 of the lower engine minus that of the higher
+    reg [13:0] difference;
+    reg [11:0] same_row;                            // bit 3e+k-1: engine e-k is on row g-k
+    reg [11:0] later_row;                           // bit 3e+k-1: engine e-k is past row g-k
 
     always @(*) begin : row_compare
         integer engine;
+        integer other;
+        integer hop;
+        integer source;
         for (engine = 0; engine < 4; engine = engine + 1) begin
-            own_row = row_q[16*engine +: 16];
-            pred_row = row_q[16*((engine + 3) % 4) +: 16];
-            pred_valid = row_valid_q[(engine + 3) % 4];
-            row_difference = pred_row - own_row;
-            row_zero_next[engine] = (own_row == 16'd0);
-            pred_later_next[engine] = pred_valid & ~row_difference[15] & (row_difference != 16'h7fff);
-            pred_same_next[engine] = pred_valid & (row_difference == 16'hffff);
+            for (other = 0; other < 4; other = other + 1) begin
+                pair_difference[engine][other] = 14'd0;
+            end
+        end
+        for (engine = 0; engine < 3; engine = engine + 1) begin
+            for (other = engine + 1; other < 4; other = other + 1) begin
+                pair_difference[engine][other] = row_q[16*engine + 2 +: 14] - row_q[16*other + 2 +: 14];
+            end
+        end
+        for (engine = 0; engine < 4; engine = engine + 1) begin
+            for (hop = 1; hop < 4; hop = hop + 1) begin
+                source = (engine + 4 - hop) % 4;
+                if (engine >= hop) begin
+                    difference = pair_difference[source][engine];
+                    same_row[3*engine + hop - 1] = (difference == 14'd0);
+                    later_row[3*engine + hop - 1] = ~difference[13] & (difference != 14'd0);
+                end else begin
+                    difference = pair_difference[engine][source];
+                    same_row[3*engine + hop - 1] = (difference == 14'd1);
+                    later_row[3*engine + hop - 1] = (difference == 14'd0) |
+                        (difference[13] & (difference != 14'h2000) & (difference != 14'h2001));
+                end
+                same_row[3*engine + hop - 1] = same_row[3*engine + hop - 1] & row_valid_q[source];
+                later_row[3*engine + hop - 1] = later_row[3*engine + hop - 1] & row_valid_q[source];
+            end
+            row_zero_next[engine] = (row_q[16*engine +: 16] == 16'd0);
+            pred_later_next[engine] = later_row[3*engine];
+            pred_same_next[engine] = same_row[3*engine];
         end
     end
 
@@ -125,8 +152,6 @@ module pitaya_tracker (
     reg [11:0] walk_source;
     reg [3:0]  walk_all_next;
     reg [11:0] walk_source_next;
-    reg [15:0] walk_row;
-    reg [15:0] walk_offset;
     reg        walk_done;
     reg [2:0]  walk_hop;
 
@@ -135,21 +160,19 @@ module pitaya_tracker (
         integer hop;
         integer source;
         for (engine = 0; engine < 4; engine = engine + 1) begin
-            walk_row = row_q[16*engine +: 16];
             walk_done = 1'b1;
             walk_hop = 3'd0;
             for (hop = 3; hop > 0; hop = hop - 1) begin
                 source = (engine + 4 - hop) % 4;
-                walk_offset = row_q[16*source +: 16] + hop - walk_row;
-                if (walk_row < hop) begin
+                if (engine < hop && row_q[16*engine + 2 +: 14] == 14'd0) begin
                     walk_done = 1'b1;
                     walk_hop = 3'd0;
-                end else if (row_valid_q[source] && walk_offset == 16'd0) begin
+                end else if (same_row[3*engine + hop - 1]) begin
                     if (!first_q[source]) begin
                         walk_done = 1'b0;
                         walk_hop = 3'd1 << (hop - 1);
                     end
-                end else if (!(row_valid_q[source] && !walk_offset[15])) begin
+                end else if (!later_row[3*engine + hop - 1]) begin
                     walk_done = 1'b0;
                     walk_hop = 3'd0;
                 end
@@ -259,6 +282,11 @@ module pitaya_tracker (
 
     linebuf_gate_with_engines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
         (engine_enable_q == 4'd0) || linebuf_enable_q);
+
+    // The relations above rest on each engine's row lying on its own engine.
+    rows_on_their_engines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
+        ((row_valid_q[0] == 1'b0) || (row_q[1:0] == 2'd0)) && ((row_valid_q[1] == 1'b0) || (row_q[17:16] == 2'd1)) &&
+        ((row_valid_q[2] == 1'b0) || (row_q[33:32] == 2'd2)) && ((row_valid_q[3] == 1'b0) || (row_q[49:48] == 2'd3)));
 
     // GATHERED COUNT RULES
     // The select is judged on the snapshot that it was decoded from, one edge
