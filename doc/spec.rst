@@ -1096,9 +1096,9 @@ pictures of one row and widths other than 3 and 4 CTUs are not modelled either.
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``810b4cc``, which mends two functional defects: the CCLM down-sampling at the
-block's left and top edges (section Decisions, and the interface specification, CCLM prediction) and the
-gathered count after a picture one CTU row high (section Write-back and wavefront). The freeze before it was
+The RTL is frozen from commit ``7835275``. With commit ``810b4cc`` before it, it mends two functional defects:
+the CCLM down-sampling at the block's left and top edges (section Decisions, and the interface specification,
+CCLM prediction) and the gathered count after a picture one CTU row high (section Write-back and wavefront). The freeze before it was
 commit ``0ae6c6d``, the engine's register gates of the area recovery. Every level is built from its sources
 and signed off whole in each release (run records Release 2.0 and Release 2.1). A later RTL change needs a
 reason from a report, a review or a failing test, given in its commit and in a run record, and takes every
