@@ -120,16 +120,23 @@ detailed_route {*}$::all_args
 # this extraction and 342 ps in sign-off's, against the limit of 320 ps.
 # Slew is therefore repaired once more on the extracted wires, with the
 # flow's margin, which covers the difference between the two extractions.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_extracted
-record_layout
-global_route -start_incremental
-repair_design_helper
-detailed_placement
-set rerouted [unroute_changed]
-global_route -end_incremental
-puts "top_routed_repair: $rerouted nets routed again for slew"
-if {$rerouted > 0} {
+# The buffers of that pass get new wires too, and in the channel two of them
+# took detours of 45 and 110 um and left 0.60 ns of slew, so the pass is
+# repeated, at most three times, until it changes nothing.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_extracted
+    set over [sta::max_slew_violation_count]
+    record_layout
+    global_route -start_incremental
+    repair_design_helper
+    detailed_placement
+    set rerouted [unroute_changed]
+    global_route -end_incremental
+    puts "top_routed_repair: slew pass $pass, $over pins over the limit, $rerouted nets routed again"
+    if {$rerouted == 0} {
+        break
+    }
     detailed_route {*}$::all_args
 }
