@@ -66,7 +66,7 @@ measure is checked by a script of our own, named in the last column.
        macro at 2 mW (estimates)
      - sign-off power grid at each level, IR sum script
    * - Size
-     - 133,639 placed cells at six lanes as measured in release 2.0 (estimate about 118,000), and 40 SRAMs
+     - 134,693 placed cells at six lanes as measured in release 2.1 (estimate about 118,000), and 40 SRAMs
      - sign-off's placed cells at each level, summed in section Levels and units
 
 Levels and units
@@ -98,7 +98,7 @@ The engine is hardened once and placed four times. Each level has its own sign-o
 its module. The block holds 40 SRAMs, 32 in the engines and 8 in the line buffer.
 
 The sizes are measured at six lanes and replace the planned ones. They are sign-off's figures from release
-2.0 (run record Release 2.0), in both revisions, after the area recovery (run record Area recovery).
+2.1 (run record Release 2.1), in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +111,9 @@ The sizes are measured at six lanes and replace the planned ones. They are sign-
      - Placed cells, 870 ps
    * - engine, each of four
      - 22,000
-     - 24,685 (5,301)
-     - 28,663
-     - 28,686
+     - 25,265 (5,494)
+     - 29,015
+     - 29,086
    * - line buffer
      - 20,000
      - 2,778 (450)
@@ -121,14 +121,14 @@ The sizes are measured at six lanes and replace the planned ones. They are sign-
      - 3,853
    * - top, own cells
      - 10,000
-     - 10,463 (2,895)
-     - 15,134
-     - 15,203
+     - 10,498 (2,915)
+     - 14,780
+     - 14,843
    * - whole design
      - about 118,000
-     - 111,981
-     - 133,639
-     - 133,800
+     - 114,336
+     - 134,693
+     - 135,040
 
 The two counts are taken at different points of the flow.
 
@@ -141,12 +141,11 @@ The two counts are taken at different points of the flow.
   and the SLVT share script prints the same total.
 
 Neither count includes macros, and the top's figures leave out the cells inside its partitions. The layout
-adds 3,978 cells to an engine, 1,075 to the line buffer and 4,671 to the top. In the engine it inserts
-1,455 hold buffers, 1,324 cells of timing repair, 786 port buffers, 325 cells of electrical repair, 267 of
-the clock tree, 138 tie cells and 23 in placement, and repair takes out 344 synthesised cells. The run
-record Area recovery accounts for every level by kind. The ECO to 870 ps
-adds 23 cells to each engine and 69 to the top, and the logic count, which is taken from the synthesised
-netlist, stays the same.
+adds 3,750 cells to an engine, 1,075 to the line buffer and 4,282 to the top. The split by kind (hold,
+timing repair, port buffers, clock tree) was last taken in release 2.0, where hold buffers made 1,455 of an
+engine's 3,978 (run record Area recovery), and was not taken again. The ECO to 870 ps adds 71 cells to each
+engine and 63 to the top, and the logic count, which is taken from the synthesised netlist, stays the
+same.
 
 The requirements estimated 22,000 cells for an engine, 20,000 for the line buffer and 10,000 for the top,
 about 118,000 placed cells in all. The placed total is 13% above that estimate, after an area recovery
@@ -945,8 +944,8 @@ So no engine register is clocked before about 430 ps, and every other branch is 
 We aim at 480 ps at SS, which leaves room for the top's own register tree, whose figure on placement
 estimates runs up to 20 ps short of the extracted one. The insertion costs only the 5% derate on the part of
 a port path that two registers do not share.
-In release 2.0 the smaller engine's own tree takes 137 ps to its mean register arrival at SS, and sign-off
-reads the top's insertion (clk_reg) as 445.6 ps.
+In release 2.1 sign-off reads the engine's own clock latency as 163.6 ps at SS and the top's insertion
+(clk_reg) as 442.4 ps.
 
 Inputs have a minimum delay of 0, so hold at FF on the port paths is met by delay cells in the west strip,
 which keeps room for them.

@@ -42,6 +42,12 @@ its figures. This page keeps what changed from one release to the next.
      - 2026-12-23, 01:08 to 03:12
      - partitions PASS, top OPEN (``ir``), every own check passed; 133,639 placed cells on 100,408 um2
      - Release 2.0
+   * - 2.1
+     - ``f17287d``
+     - 2026-12-23, from 16:20
+     - under way; the working build on the same inputs gave partitions PASS, top OPEN (``ir``), every own
+       check passed; the CCLM edge and one-row-picture defects mended, test-mode constraints timed
+     - Release 2.1
 
 Changes
 -------
@@ -88,6 +94,12 @@ The top's ``ir`` item stayed open in every release. Sign-off 1.6d, tried again o
 databases, read the same 8.42 mV at ``u_engine0`` up to release 1.3, and 12.2 mV on release 2.0's outline,
 where engine 0's centre lies farther from an M7 strap.
 
+Release 2.1 mends two functional defects, the CCLM down-sampling at the block's left and top edges and the
+gathered count after a picture one CTU row high, and times ``test_mode`` and ``scan_en`` as inputs in the
+test modes (run record "Two defects and the test-mode constraints"). The reference model follows the
+standard at the block edge, and two cases were added. The engine's east pins keep bands of their own, the
+top repeats its last slew repair until it changes nothing, and the placed total rose by 1,054 cells.
+
 Size figures
 ------------
 
@@ -96,7 +108,8 @@ synthesised logic, as the placed total. They gave 129,438 from the release run o
 release 1.1 on 129,380, the figure of releases 1.0 to 1.2. Sign-off's ``placed_cells``, added up over every
 instance, come to 153,871 at 909 ps and 154,041 at 870 ps in release 1.1 (the top 15,560 and 15,566), and
 to 153,592 and 153,756 in release 1.2 (the top 15,281 in both), and to 153,592 and 153,735 in release 1.3
-(the top 15,281 and 15,332), and to 133,639 and 133,800 in release 2.0 (the top 15,134 and 15,203).
+(the top 15,281 and 15,332), to 133,639 and 133,800 in release 2.0 (the top 15,134 and 15,203), and to
+134,693 and 135,040 in release 2.1 (the top 14,780 and 14,843).
 These were read from the reports of the release runs. Release 1.0's reports were not read again. The sizes now stand in the specification, section
 Levels and units.
 
@@ -157,3 +170,7 @@ CI on clean clones
      - 2026-12-23, 03:15 to 03:29
      - 4
      - release 2.0's records
+   * - ``f17287d``
+     - 2026-12-23, 16:21 to 16:37
+     - 4
+     - beside the release 2.1 run

@@ -365,11 +365,11 @@ the fast one for hold. A warning while linking, reading parasitics or constraint
 placement by OpenROAD and no clock tree, and the log says so (``no extracted parasitics, wires
 estimated from the placement``).
 
-One setting differs from sign-off's sessions. In shift and capture, the case analysis on ``test_mode``
-is removed, because the timer passes no clock edge through a clock gate whose test enable is held at 1,
-which left 39,135 endpoints of the partitions and the register file unclocked. ``test_mode`` then gets an
-input delay of 0 with hold on it false, because it is steady through a test: with its hold timed, the
-clock gates read -258.3 against their 330 ps of insertion.
+The sessions read the SDCs as sign-off does. Up to release 2.0 the session lifted the case analysis on
+``test_mode`` (and on ``scan_en`` in shift) in the test modes, because the timer passed no clock through a
+clock gate whose test enable was held at 1 and 39,135 endpoints were left unclocked. From release 2.1 the
+SDCs time both as inputs in the test modes (run record Two defects and the test-mode constraints), and the
+session reads them unchanged.
 
 .. list-table::
    :header-rows: 1
