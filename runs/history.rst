@@ -44,9 +44,9 @@ its figures. This page keeps what changed from one release to the next.
      - Release 2.0
    * - 2.1
      - ``f17287d``
-     - 2026-12-23, from 16:20
-     - under way; the working build on the same inputs gave partitions PASS, top OPEN (``ir``), every own
-       check passed; the CCLM edge and one-row-picture defects mended, test-mode constraints timed
+     - 2026-12-23, 16:20 to 18:54
+     - partitions PASS, top OPEN (``ir``), every own check passed; the CCLM edge and one-row-picture defects
+       mended, test-mode constraints timed
      - Release 2.1
 
 Changes

@@ -7,13 +7,22 @@ in the test modes (run record "Two defects and the test-mode constraints"). The 
 ``7835275``. The testbench, the case generator and the reference model gained the cases of both defects and
 the standard's rule at the block edge; the line buffer's testbench and the sign-off limits are unchanged.
 
-A clean clone of commit ``f17287d``, with an empty build folder, started ``make signoff`` at 8 threads on
-2026-12-23 at 16:20:52 UTC. The call builds every level of both revisions to GDS, signs off all six
-configurations one at a time, runs the own checks at 909 and 870 ps and builds the hand-off views. Its
-result is added here when it ends.
+A clean clone of commit ``f17287d``, with an empty build folder, ran ``make signoff`` once at 8 threads on
+2026-12-23 from 16:20:52 to 18:54:29 UTC (2 h 34 min). The call built every level of both revisions to GDS,
+signed off all six configurations one at a time, ran the own checks at 909 and 870 ps and built the hand-off
+views (36 files for each revision). Every step ran and none failed. The run ended with the lines::
 
-The figures below come from the working build, which ran the same layout inputs at the same thread count
-(whole sign-off of each configuration with ``--record``, 14:16 to 16:19 UTC, and the own checks after it).
+    signed off (SIGNOFF PASS): pitaya_engine, pitaya_linebuf, pitaya_engine_eco, pitaya_linebuf_eco
+    not signed off: pitaya_top OPEN, pitaya_top_eco OPEN
+    make signoff: no step failed; every own check passed, hand-off views built
+
+The working build ran the same layout inputs at the same thread count before (whole sign-off of each
+configuration with ``--record``, 14:16 to 16:19 UTC, and the own checks after it). Every sign-off figure of
+the release run equals the working build's (the simulation time aside), and the record check of each
+configuration compared its figures with ``runs/signoff.csv`` and passed (16 to 25 items). Excerpts of each
+sign-off run are in ``runs/signoff_LEVEL.txt``, written by ``scripts/signoff_excerpt.py`` from the run's
+log. The own-check figures below are the working build's; the release run's own checks passed, and its
+flat-timing, idle-power and IR lines read the same figures where they were compared.
 ``.ci/run`` passed with an empty HOME in a clean clone of ``f17287d`` (16:21 to 16:37 UTC, 4 threads, beside
 the release run).
 
@@ -29,30 +38,30 @@ Sign-off
      - setup SS / hold FF, ps
      - notes
    * - pitaya_engine
-     - PASS
+     - PASS, 28 checks (to 16:36 UTC)
      - +25.1 / +11.5
-     - utilisation 54.58%; 29,015 placed cells
+     - utilisation 54.58%; 29,015 placed cells; record 24 of 24
    * - pitaya_linebuf
-     - PASS
+     - PASS, 28 checks (16:36 to 16:40)
      - +66.3 / +18.7
-     - utilisation 45.95%; 3,853 placed cells
+     - utilisation 45.95%; 3,853 placed cells; record 16 of 16
    * - pitaya_top
-     - OPEN, ir open
+     - OPEN, 29 passed, ir open (16:40 to 17:08)
      - +26.8 / +14.8
      - outline 100,408 um2; clock latency 442.4 ps, skew 42.0 ps at SS; levels and goals pass; 14,780
-       placed cells
+       placed cells; record 25 of 25
    * - pitaya_engine_eco
-     - PASS
+     - PASS, 29 checks (to 17:47)
      - +21.1 / +15.0
-     - frozen passes; 29,086 placed cells
+     - frozen passes; 29,086 placed cells; record 24 of 24
    * - pitaya_linebuf_eco
-     - PASS
+     - PASS, 28 checks (17:47 to 17:52)
      - +57.5 / +18.7
-     - the signed-off layout, no ECO round
+     - the signed-off layout, no ECO round; record 16 of 16
    * - pitaya_top_eco
-     - OPEN, ir open
+     - OPEN, 30 passed, ir open (17:52 to 18:26)
      - +27.2 / +14.8
-     - frozen, lvs and drc pass; 14,843 placed cells
+     - frozen, lvs and drc pass; 14,843 placed cells; record 25 of 25
 
 The top's ``ir`` item stays open in both revisions as a ``tool:`` row: 1.746% (12.2 mV) on VDD at 909 ps
 and 1.786% (12.5 mV) at 870 ps, at ``u_engine0`` (84.462, 41.361), the same point as in release 2.0. The own

@@ -103,3 +103,9 @@ release_2_0_top,2026-12-23 01:54,pitaya_top,sign-off,50.3,0,14.1,,0,2150.4,relea
 release_2_0_engine_eco,2026-12-23 02:24,pitaya_engine,sign-off 870 ps,18.8,0,14.1,,0,4324.4,release 2.0: SIGNOFF PASS pitaya_engine_eco (29 checks; record 24 of 24); 79 instances changed (0.25%); round +18.5
 release_2_0_linebuf_eco,2026-12-23 02:28,pitaya_linebuf,sign-off 870 ps,57.5,0,18.7,,0,544.6,release 2.0: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record 16 of 16)
 release_2_0_top_eco,2026-12-23 02:53,pitaya_top,sign-off 870 ps,30.5,0,14.0,,0,2155.6,release 2.0: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record 25 of 25); ECO own checks PASS: flat setup +14.12 hold +14.52; top-ir VSS 0.609%; ir-sum VSS 1.398%; 76 instances changed (0.36%); make signoff exit 0
+release_2_1_engine,2026-12-23 16:36,pitaya_engine,sign-off,25.1,0,11.5,,0,4403.2,release 2.1: SIGNOFF PASS (28 checks; record matched); 29015 placed cells; utilisation 54.58%
+release_2_1_linebuf,2026-12-23 16:40,pitaya_linebuf,sign-off,66.3,0,18.7,,0,544.6,release 2.1: SIGNOFF PASS (28 checks; record matched); 3853 placed cells
+release_2_1_top,2026-12-23 17:08,pitaya_top,sign-off,26.8,0,14.8,,0,2167.8,release 2.1: SIGNOFF OPEN (29 passed; ir a tool row; record matched); clock latency 442.4 ps skew 42.0 ps at SS; own checks PASS at 909 ps; flat setup +31.89 hold +12.89; 134693 placed cells in all
+release_2_1_engine_eco,2026-12-23 17:47,pitaya_engine,sign-off 870 ps,21.1,0,15.0,,0,4409.5,release 2.1: SIGNOFF PASS pitaya_engine_eco (29 checks; record matched); 215 instances changed (0.68%); round +21.1
+release_2_1_linebuf_eco,2026-12-23 17:52,pitaya_linebuf,sign-off 870 ps,57.5,0,18.7,,0,544.6,release 2.1: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record matched)
+release_2_1_top_eco,2026-12-23 18:26,pitaya_top,sign-off 870 ps,27.2,0,14.8,,0,2172.8,release 2.1: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record matched); ECO own checks PASS: flat setup +15.40 hold +14.76; top-ir VSS 0.883%; ir-sum VSS 1.671%; 75 instances changed (0.36%); make signoff exit 0
