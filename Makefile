@@ -12,6 +12,7 @@ help:
 	@echo "make ci          checks run on every landing (sources, bench, coverage, mutants, placement, equivalence, early sign-off, reset check)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model       model-check the line-buffer ordering (outside CI)"
+	@echo "make bench-wrap  the bench runs across the 16-bit global-row wrap, on the RTL (outside CI)"
 	@echo "make place       every level through global placement"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the own checks"
 

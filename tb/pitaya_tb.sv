@@ -43,6 +43,7 @@ module pitaya_tb;
   localparam int AXI_TIMEOUT = 400;    // clk cycles for one access
   localparam int STALL_LIMIT = 20000;  // clk cycles without a beat while a case is open
   localparam int BOUNDARY_HOLD = 7000;
+  localparam int WRAP_FIRST_ROW = 65532;  // global row at which case wrap starts
 
   // A CTU change on an engine costs no more than a block change once the row above is far enough ahead,
   // because the engine gathers range c+2 while it works on CTU c.
@@ -215,6 +216,12 @@ module pitaya_tb;
   int ref_total   [ENGINES];
   int chr_total   [ENGINES];
   int block_total [ENGINES];
+  int case_rows;                       // global rows of the case's pictures
+
+  // Counts of the earlier cases since the last core reset, which the counters carry on from
+  logic [31:0] carried_pictures;
+  logic [31:0] carried_commands;
+  logic [31:0] carried_blocks [ENGINES];
 
   // STREAM STATE
   bit streaming;
@@ -1004,7 +1011,7 @@ module pitaya_tb;
   endtask
 
   // CASE LOADING
-  task automatic read_case_files(input string name);
+  task automatic read_case_files(input string name, input int first_row);
     string folder;
     string file;
     int size;
@@ -1029,6 +1036,9 @@ module pitaya_tb;
     if (summary[1] != PORT_LANES)
       abort($sformatf("case %s was generated for %0d CCLM lanes, but chr0_data carries %0d lanes",
                       name, summary[1], PORT_LANES));
+    if (summary[29] != first_row)
+      abort($sformatf("case %s starts at global row %0d, but the design is at row %0d", name, summary[29],
+                      first_row));
 
     picture_total = summary[2];
     command_total = summary[3];
@@ -1080,23 +1090,22 @@ module pitaya_tb;
       int height;
       int target;
       int next_block [ENGINES];
-      row_base = 0;
+      row_base = first_row;
       height = 0;
       target = 0;
       picture = 0;
       foreach (next_block[engine])
         next_block[engine] = 0;
       for (int command = 0; command < command_total; command++) begin
-        command_cycle[command] = -1;
         case (command_memory[command][63:60])
           4'd1: begin
             if (!bad_config(picture_memory[picture])) begin
-              row_base += height;
+              row_base = (row_base + height) % 65536;
               height = picture_memory[picture][23:16];
             end
             picture++;
           end
-          4'd2: target = (row_base + command_memory[command][7:0]) % ENGINES;
+          4'd2: target = ((row_base + command_memory[command][7:0]) % 65536) % ENGINES;
           4'd3: begin
             if (next_block[target] < BLOCK_DEPTH)
               block_command[target*BLOCK_DEPTH + next_block[target]] = command;
@@ -1109,6 +1118,7 @@ module pitaya_tb;
         if (next_block[engine] != block_total[engine])
           abort($sformatf("case %s: %0d BLOCK commands for engine %0d, blocks%0d.hex has %0d", name,
                           next_block[engine], engine, engine, block_total[engine]));
+      case_rows = (row_base + height - first_row + 65536) % 65536;
     end
 
     // Block boundaries in each stream
@@ -1152,8 +1162,15 @@ module pitaya_tb;
   endtask
 
   // Called at a rising edge, so the port process sees a whole new case at the next falling edge
-  task automatic start_case(input string name, input int config_written = -1);
-    read_case_files(name);
+  task automatic start_case(input string name, input int config_written = -1, input int first_row = 0);
+    read_case_files(name, first_row);
+    restart_case(config_written);
+    $display("case %s: %0d commands, %0d pictures, blocks %0d %0d %0d %0d", name, command_total, picture_total,
+             block_total[0], block_total[1], block_total[2], block_total[3]);
+  endtask
+
+  // Sends the loaded case from its first command, at a rising edge
+  task automatic restart_case(input int config_written = -1);
     cmd_next = 0;
     picture_next = 0;
     config_ready_for = config_written;
@@ -1170,14 +1187,26 @@ module pitaya_tb;
       block_rec_cycle[engine] = 0;
       ref_seen[engine] = 1'b0;
     end
+    for (int command = 0; command < command_total; command++)
+      command_cycle[command] = -1;
     ctu_finish.delete();
     first_command_seen = 1'b0;
     quiet_cycles = 0;
     case_complete = 1'b0;
     restart = 1'b1;
     streaming = 1'b1;
-    $display("case %s: %0d commands, %0d pictures, blocks %0d %0d %0d %0d", name, command_total, picture_total,
-             block_total[0], block_total[1], block_total[2], block_total[3]);
+  endtask
+
+  // Sends the loaded case again without a core reset. Dispatch has moved on by the case's rows, so the
+  // global row of every block descriptor moves on with it (modulo 2^16).
+  task automatic replay_case();
+    logic [15:0] row;
+    for (int engine = 0; engine < ENGINES; engine++)
+      for (int block = 0; block < block_total[engine]; block++) begin
+        row = block_memory[engine*BLOCK_DEPTH + block][127:112] + 16'(case_rows);
+        block_memory[engine*BLOCK_DEPTH + block][127:112] = row;
+      end
+    restart_case();
   endtask
 
   task automatic wait_case_done();
@@ -1205,12 +1234,27 @@ module pitaya_tb;
   endtask
 
   task automatic check_counters();
-    expect_register(ADDR_PICTURES, 32'hffff_ffff, summary[4], {"PICTURES after case ", case_name});
-    expect_register(ADDR_COMMANDS, 32'hffff_ffff, summary[5], {"COMMANDS after case ", case_name});
+    expect_register(ADDR_PICTURES, 32'hffff_ffff, carried_pictures + summary[4], {"PICTURES after case ", case_name});
+    expect_register(ADDR_COMMANDS, 32'hffff_ffff, carried_commands + summary[5], {"COMMANDS after case ", case_name});
     for (int engine = 0; engine < ENGINES; engine++)
-      expect_register(ADDR_BLOCKS0 + 12'(4 * engine), 32'hffff_ffff, summary[6 + engine],
+      expect_register(ADDR_BLOCKS0 + 12'(4 * engine), 32'hffff_ffff, carried_blocks[engine] + summary[6 + engine],
                       $sformatf("BLOCKS%0d after case %s", engine, case_name));
     expect_register(ADDR_ERROR, 32'h0000_0003, 32'(expected_error), {"ERROR after case ", case_name});
+  endtask
+
+  // The next case follows without a core reset, so the counters go on from the counts of this one
+  task automatic carry_counters();
+    carried_pictures += summary[4];
+    carried_commands += summary[5];
+    for (int engine = 0; engine < ENGINES; engine++)
+      carried_blocks[engine] += summary[6 + engine];
+  endtask
+
+  task automatic clear_carried_counters();
+    carried_pictures = 32'd0;
+    carried_commands = 32'd0;
+    foreach (carried_blocks[engine])
+      carried_blocks[engine] = 32'd0;
   endtask
 
   task automatic run_case(input string name);
@@ -1253,6 +1297,7 @@ module pitaya_tb;
       @(posedge clk);
     while (rst_n !== 1'b1 || core_high_edges < 2);
     set_stalls(0, PORTS, 0, 1);
+    clear_carried_counters();
   endtask
 
   // RUNS
@@ -1394,6 +1439,79 @@ module pitaya_tb;
     set_stalls(REC_PORT, 4, 5, 3);
     set_stalls(CMD_PORT, 1, 5, 3);
     run_case("wide");
+  endtask
+
+  // Global rows wrap at 2^16. wrap_rows has four one-row pictures, one on each engine, which neither gather
+  // nor write back. It is sent again and again without a core reset until the rows reach 65,532, and every
+  // replay is checked against the same files.
+  task automatic replay_to_wrap(output int first_row);
+    int replays;
+    if (!$test$plusargs("cycles="))
+      cycle_limit = 45000000;
+    eager = 4'b0000;
+    @(posedge clk);
+    start_case("wrap_rows");
+    if (case_rows == 0 || WRAP_FIRST_ROW % case_rows != 0)
+      abort($sformatf("case wrap_rows has %0d rows, which do not divide %0d", case_rows, WRAP_FIRST_ROW));
+    replays = WRAP_FIRST_ROW / case_rows;
+    first_row = 0;
+    for (int replay = 1; replay <= replays; replay++) begin
+      wait_case_done();
+      wait_idle();
+      check_counters();
+      carry_counters();
+      first_row += case_rows;
+      if (replay % 4096 == 0 || replay == replays)
+        $display("case wrap_rows: %0d of %0d replays done, next global row %0d", replay, replays, first_row);
+      if (replay < replays) begin
+        @(posedge clk);
+        replay_case();
+      end
+    end
+  endtask
+
+  // wrap starts at row 65,532 with two more one-row pictures and a picture 3 CTUs wide on global rows
+  // 65,534, 65,535, 0 and 1.
+  task automatic run_wrap();
+    int first_row;
+    replay_to_wrap(first_row);
+
+    // Row 65,535 is held before its first ref, so it holds back its write-backs, and row 0 must wait for
+    // them before it gathers. Row 0 is then held at the end of its CTU 0 until row 65,535 has long finished
+    // its row, so the CTU change check of row 0 looks up row 65,535.
+    @(posedge clk);
+    start_case("wrap", -1, first_row);
+    hold_at(3, 65535, 0, 0, 6000, 1'b1);
+    hold_at(0, 0, 0, 3, 6000, 1'b0);
+    wait_case_done();
+    wait_idle();
+    check_counters();
+    if (switch_checks == 0)
+      error("wrap: no CTU change was checked");
+  endtask
+
+  // wrap_boundary starts at row 65,532 with a picture 3x4 whose last row is 65,535, and a picture 3x3 whose
+  // first row is row 0. Row 65,535 stops at the last block of its CTU 0, before it has gathered range 2,
+  // while row 0 runs ahead. Row 0 must keep its write-back of range 1, whose end word holds samples that
+  // row 65,535 reads in its CTU 1. Row 0 gathers nothing, so only the gathered-count walk, which must look
+  // past the wrap to row 65,535, holds that write-back.
+  task automatic run_wrap_boundary();
+    int first_row;
+    replay_to_wrap(first_row);
+
+    @(posedge clk);
+    start_case("wrap_boundary", -1, first_row);
+    hold_at(3, 65535, 0, 3, 6000, 1'b1);
+    do
+      @(posedge clk);
+    while (hold_block[3] >= 0 || hold_left[3] > 0);
+
+    // Row 0 must have been ready to write back range 1 while row 65,535 was held
+    if (!ctu_finish.exists({16'd0, 8'd1}))
+      error("wrap_boundary: row 0 had not finished its CTU 1 when row 65535 was let go");
+    wait_case_done();
+    wait_idle();
+    check_counters();
   endtask
 
   task automatic run_small422();
@@ -1754,6 +1872,8 @@ module pitaya_tb;
     first_command_ns = 0.0;
     first_command_seen = 1'b0;
     expected_error = 2'b00;
+    case_rows = 0;
+    clear_carried_counters();
 
     // Both resets together at power-up
     core_reset_left = 8;
@@ -1789,6 +1909,8 @@ module pitaya_tb;
       "boundary":   run_boundary();
       "pictures":   run_pictures();
       "wide":       run_wide();
+      "wrap":       run_wrap();
+      "wrap_boundary": run_wrap_boundary();
       "small422":   run_small422();
       "core_reset": run_core_reset();
       "reg_reset":  run_reg_reset();

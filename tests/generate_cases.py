@@ -285,6 +285,21 @@ def case_one_row():
             PicturePlan(model.CHROMA_420, 0, 1, 2, [4], cclm_share=0.0)]
 
 
+def case_wrap_rows():
+    return [PicturePlan(model.CHROMA_420, 0, 1, 1, [4], cclm_share=0.0) for _ in range(model.ENGINES)]
+
+
+def case_wrap():
+    return [PicturePlan(model.CHROMA_420, 0, 1, 1, [4], cclm_share=0.0),
+            PicturePlan(model.CHROMA_420, 0, 1, 1, [4], cclm_share=0.0),
+            PicturePlan(model.CHROMA_420, 0, 3, 4, [4], cclm_share=0.5, filter_share=0.5)]
+
+
+def case_wrap_boundary():
+    return [PicturePlan(model.CHROMA_420, 0, 3, 4, [4], cclm_share=0.5, filter_share=0.5),
+            PicturePlan(model.CHROMA_420, 0, 3, 3, [4], cclm_share=0.5, filter_share=0.5)]
+
+
 def errors_extra_commands(commands):
     """NOP and reserved opcodes around the pictures; the first PICTURE has width 0 and no CTU."""
     second_picture = [position for position, word in enumerate(commands)
@@ -306,6 +321,18 @@ CASES = {
     "small422": (case_small422, None),
     "cclm_edges": (case_cclm_edges, None),
     "one_row": (case_one_row, None),
+    "wrap_rows": (case_wrap_rows, None),
+    "wrap": (case_wrap, None),
+    "wrap_boundary": (case_wrap_boundary, None),
+}
+
+# Global row of a case's first picture where it is not 0. The testbench sends wrap_rows (global rows 0 to
+# 3) again and again without a core reset up to row 65,532, where wrap and wrap_boundary start. The third
+# picture of wrap then has global rows 65,534, 65,535, 0 and 1. The first picture of wrap_boundary ends on
+# row 65,535 and the second starts on row 0.
+FIRST_ROWS = {
+    "wrap": (1 << 16) - model.ENGINES,
+    "wrap_boundary": (1 << 16) - model.ENGINES,
 }
 
 
@@ -347,7 +374,7 @@ def cycle_estimate(commands, result):
             accepted = max(accepted + 1, room)
             start = max(engine_free[engine], accepted)
             if block.index == 0 and block.row > 0:
-                above = (block.global_row - 1, min(block.column + 1, block.config.width - 1))
+                above = ((block.global_row - 1) & 0xFFFF, min(block.column + 1, block.config.width - 1))
                 start = max(start, ctu_finish.get(above, 0) + ROW_HANDOVER)
             starts.append(start)
             engine_free[engine] = start + block_cycles(item, result.lanes)
@@ -396,6 +423,7 @@ def write_line(write):
 def case_files(case, seed, lanes):
     """Build every file of one case: {name: text} and statistics."""
     build, extra = CASES[case]
+    first_row = FIRST_ROWS.get(case, 0)
     rng = random.Random("%s-%d" % (case, seed))
     plans = build()
     config_values = [plan.config.register_value() for plan in plans]
@@ -404,17 +432,17 @@ def case_files(case, seed, lanes):
         for position, word in sorted(extra(commands), reverse=True):
             commands.insert(position, word)
 
-    violations = model.check_wavefront(commands, config_values)
+    violations = model.check_wavefront(commands, config_values, first_row)
     if violations:
         raise model.ModelError("case %s breaks the command contract: %s" % (case, violations[:3]))
 
     sources = [synthesize_picture(plan.config, rng, plan.flat_ctus) for plan in plans if plan.config.is_valid()]
-    routed = model.dispatch(commands, config_values)
+    routed = model.dispatch(commands, config_values, first_row)
     rec_beats = [[] for _ in range(model.ENGINES)]
     for block in routed.blocks:
         rec_beats[block.engine] += model.rec_beats_for_block(block, sources[block.picture_index])
 
-    result = model.run_model(commands, config_values, rec_beats, lanes)
+    result = model.run_model(commands, config_values, rec_beats, lanes, first_row)
     registers = result.registers
 
     chr_digits = 10 * lanes // 4
@@ -446,6 +474,8 @@ def case_files(case, seed, lanes):
     summary += [len(result.chr_beats[engine]) for engine in range(model.ENGINES)]
     summary += [len(result.writes[engine]) for engine in range(model.ENGINES)]
     summary += [cycles, seed]
+    if first_row:
+        summary.append(first_row)
     files["summary.hex"] = header(case, seed, lanes, "see tests/cases/README.rst for the index") + \
         ["%08x" % value for value in summary]
 

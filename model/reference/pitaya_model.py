@@ -154,10 +154,13 @@ class DispatchResult:
         self.pictures_completed = 0
 
 
-def dispatch(commands, config_values):
-    """Route the command stream as dispatch does: global rows, engine g mod 4, shadow configuration."""
+def dispatch(commands, config_values, first_row=0):
+    """Route the command stream as dispatch does: global rows, engine g mod 4, shadow configuration.
+
+    first_row is the global row of the first picture, 0 after a core reset.
+    """
     result = DispatchResult()
-    row_base = 0
+    row_base = first_row & 0xFFFF
     previous_height = 0
     picture_commands = 0
     shadow = None
@@ -225,12 +228,15 @@ def dispatch(commands, config_values):
     return result
 
 
-def check_wavefront(commands, config_values):
-    """Return the contract violations of a command stream (empty when it is legal)."""
+def check_wavefront(commands, config_values, first_row=0):
+    """Return the contract violations of a command stream (empty when it is legal).
+
+    Rows are counted on from first_row without the wrap, and rows before it count as ended.
+    """
     violations = []
     finished = set()
     row_commands_done = {}
-    row_base = 0
+    row_base = first_row
     previous_height = 0
     picture_index = -1
     open_ctu = None
@@ -272,7 +278,7 @@ def check_wavefront(commands, config_values):
                                   % (position, global_row, column, global_row - 1, above_right))
             if column > 0 and (global_row, column - 1) not in finished:
                 violations.append("%d: CTU (%d, %d) out of column order" % (position, global_row, column))
-            if global_row >= ENGINES and not row_commands_done.get(global_row - ENGINES, False):
+            if global_row - ENGINES >= first_row and not row_commands_done.get(global_row - ENGINES, False):
                 violations.append("%d: row %d before the end of row %d" % (position, global_row, global_row - ENGINES))
             open_ctu = (global_row, column)
             blocks_left = (CTU_SIZE // block_size((word >> 14) & 7)) ** 2
@@ -798,11 +804,11 @@ class ModelResult:
         self.pictures = []
 
 
-def run_model(commands, config_values, rec_beats, lanes):
+def run_model(commands, config_values, rec_beats, lanes, first_row=0):
     """Expected port outputs of a case from its port inputs (commands, CONFIG values, rec beats)."""
     if lanes % 2 or not 6 <= lanes <= 12:
         raise ModelError("CCLM_LANES must be even and 6..12")
-    dispatched = dispatch(commands, config_values)
+    dispatched = dispatch(commands, config_values, first_row)
     result = ModelResult(lanes)
     result.pictures = dispatched.pictures
     readers = [RecReader(rec_beats[engine], engine) for engine in range(ENGINES)]
@@ -946,6 +952,13 @@ def self_test_cases():
     swapped = commands[:6] + commands[11:16] + commands[6:11] + commands[16:]
     check("wavefront check refuses", len(check_wavefront(swapped, configs)) > 0, True)
 
+    # routing across the wrap of the global row at 2^16
+    routed = dispatch(commands, configs, 65534)
+    check("rows across the wrap",
+          [(block.engine, block.global_row) for block in routed.blocks[::4]],
+          [(2, 65534), (3, 65535), (0, 0), (1, 1), (2, 2)])
+    check("wavefront check accepts from row 65534", check_wavefront(commands, configs, 65534), [])
+
     # whole path on a linear picture: chroma a linear function of luma is predicted closely
     for chroma_format, collocated in ((CHROMA_420, 0), (CHROMA_420, 1), (CHROMA_422, 0)):
         try:
@@ -1056,12 +1069,14 @@ def beats_from_words(words, data_bits):
 
 def run_case_folder(folder):
     """Run the model on a case folder's inputs; return the result and the expected files' beats."""
-    lanes = read_words(os.path.join(folder, "summary.hex"))[1]
+    summary = read_words(os.path.join(folder, "summary.hex"))
+    lanes = summary[1]
+    first_row = summary[29] if len(summary) > 29 else 0
     commands = read_words(os.path.join(folder, "commands.hex"))
     config_values = read_words(os.path.join(folder, "pictures.hex"))
     rec_beats = [beats_from_words(read_words(os.path.join(folder, "rec%d.hex" % engine)), 160)
                  for engine in range(ENGINES)]
-    result = run_model(commands, config_values, rec_beats, lanes)
+    result = run_model(commands, config_values, rec_beats, lanes, first_row)
     expected = {}
     for engine in range(ENGINES):
         expected[("ref", engine)] = beats_from_words(read_words(os.path.join(folder, "ref%d.hex" % engine)), 160)
