@@ -87,6 +87,31 @@ reset-x-netlist:
 	    > $(CHECKS)/reset_x/$(STAGE).log 2>&1; \
 	$(call verdict,$(CHECKS)/reset_x/$(STAGE).log,^(ERROR|checked|RESET-X),RESET-X PASS)
 
+# GLOBAL-ROW WRAP
+# The bench runs that cross the 16-bit global-row wrap, on the RTL. Each takes
+# about 30 million cycles, so they run here rather than in sign-off or CI.
+WRAP_RUNS := wrap wrap_boundary
+BENCH_WRAP := $(CHECKS)/bench_wrap
+
+.PHONY: bench-wrap bench-wrap-files
+bench-wrap-files:
+	@mkdir -p $(BENCH_WRAP)
+	@$(PYTHON) scripts/sim_files.py --design designs/pitaya_top.json --kit-models $(KIT_MODELS) \
+	    --output $(BENCH_WRAP)/rtl.f
+
+# $(call WRAP_RUN_RULE,RUN)
+define WRAP_RUN_RULE
+.PHONY: bench-wrap-$(1)
+bench-wrap-$(1): bench-wrap-files
+	@rm -f $(BENCH_WRAP)/$(1).log
+	@$$(POPPY) sim -f $(BENCH_WRAP)/rtl.f tb/pitaya_tb.sv --top pitaya_tb -nospecify --threads $$(THREADS) \
+	    +test=$(1) +period_ns=0.909 > $(BENCH_WRAP)/$(1).log 2>&1; \
+	$$(call verdict,$(BENCH_WRAP)/$(1).log,^(ERROR|BENCH|case |FIGURE cycles),BENCH PASS)
+endef
+$(foreach run,$(WRAP_RUNS),$(eval $(call WRAP_RUN_RULE,$(run))))
+
+bench-wrap: $(addprefix bench-wrap-,$(WRAP_RUNS))
+
 # SCAN CHAINS
 # Each chain shifted with scan_en high, each partition alone and the top with
 # the partitions' netlists linked in. The shift count is the largest number
