@@ -783,17 +783,24 @@ complete, and unless the row is the last of its picture, it writes back luma ran
 only when pred_gathered is at least c+2 or is 127. For a first row the predecessor is the previous picture's
 last row, or the last row that gathers before any one-row pictures between them.
 
+Rows 0 to 3 after a core reset have no rows before them. Row numbers wrap at 2^16, and rows 0 to 3 after a
+wrap have the rows before the wrap as predecessors. The tracker tells the two apart by engine, because engine e
+reaches a wrapped row 0 to 3 only after its own row 65,532 to 65,535. Once engine e has held a row of 4 or more
+since the core reset, the relations below decide for its rows 0 to 3 as for any other row.
+
 The tracker gives engine e at row g (from trk_row) the written count of its predecessor p = (e-1) mod 4 as
-follows: 127 when g is 0, or when p is on a later row ((trk_row[p] - (g-1)) mod 2^16 in 1 to 32767). p's own
-count when trk_row[p] = g-1. 0 otherwise, that is, when p has not yet reached row g-1 or has no valid row.
+follows: 127 when g is 0 and engine e has held no row of 4 or more since the core reset, or when p is on a
+later row ((trk_row[p] - (g-1)) mod 2^16 in 1 to 32767). p's own count when trk_row[p] = g-1 (mod 2^16). 0
+otherwise, that is, when p has not yet reached row g-1 or has no valid row.
 
 The gathered count is found by a walk over rows g-1, g-2 and g-3, nearest first, on engines q = (e-k) mod 4
 for row g-k. When trk_row[q] = g-k and trk_first[q] is low, the count is trk_gathered[q]. When trk_row[q] =
 g-k and trk_first[q] is high, or q is on a later row, the walk goes on to row g-k-1. When q has not reached
-row g-k or has no valid row, the count is 0. A walk past row g-3, the receiving engine's own finished row, or
-below row 0 gives 127. An engine on a later row has finished the row in question, but the tracker no longer
-knows whether it was a first row, so the walk passes it rather than taking it as done. The walk is decoded
-from the same registered snapshot as the counts, so pred_gathered has the same two-edge lag as pred_written.
+row g-k or has no valid row, the count is 0. A walk past row g-3, the receiving engine's own finished row,
+gives 127, and so does a walk below row 0 while engine e has held no row of 4 or more since the core reset.
+An engine on a later row has finished the row in question, but the tracker no longer knows whether it was a
+first row, so the walk passes it rather than taking it as done. The walk is decoded from the same registered
+snapshot as the counts, so pred_gathered has the same two-edge lag as pred_written.
 
 Line buffer ports
 ~~~~~~~~~~~~~~~~~

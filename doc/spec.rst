@@ -536,6 +536,10 @@ Rules, all in global rows:
   one or more pictures one CTU row high, row 0 of the next picture waits for the last row before them. The
   tracker passes the count on from its own registers, so the engine of a one-row picture may stop its clock.
 * Row g+4 starts only after every command of row g, so no engine holds two rows.
+* Global rows wrap at 2^16, and the rules hold across the wrap. Only rows 0 to 3 after a core reset have no
+  rows before them. Rows 0 to 3 after a wrap wait for rows 65,532 to 65,535 like any other rows. The tracker
+  keeps a bit for each engine that is set once the engine has held a row of 4 or more, and cleared by the
+  core reset, because an engine reaches a wrapped row only after its own row before the wrap.
 
 The engines keep three more rules, which the ordering models show to be needed:
 
@@ -1089,8 +1093,8 @@ and each deliberate fault fails with its own message. The findings:
 The models leave out the chroma row (same geometry and rules), the engines' internals, the dispatch FIFOs, one
 engine's prefetch of range c+2 during its own write-back, and the tracker's two register stages between trk_*
 and pred_*. After a row change the engine therefore ignores pred_* for three cycles, until the view for its
-new row has arrived, and that guard is outside the models. Resets, clock gating, the 16-bit row wrap,
-pictures of one row and widths other than 3 and 4 CTUs are not modelled either.
+new row has arrived, and that guard is outside the models. Resets, clock gating, the 16-bit row wrap
+and widths other than 3 and 4 CTUs are not modelled either.
 
 RTL freeze
 ----------

@@ -64,6 +64,27 @@ module pitaya_tracker (
         first_q <= trk_first;
     end
 
+    // FIRST ROWS
+    // Rows 0 to 3 after a core reset have no rows before them. Row numbers wrap
+    // at 2^16, and rows 0 to 3 after a wrap do have predecessors, the rows before
+    // the wrap. Global row g runs on engine g mod 4 and every row number is used
+    // in turn, so an engine reaches a wrapped row 0 to 3 only after its own row
+    // 65,532 to 65,535. An engine that has held a row of 4 or more since the core
+    // reset therefore has no first rows left, and the relation compares, which
+    // work modulo 2^16, decide for its rows 0 to 3 as for any other row.
+    reg [3:0]  rows_before;                         // engine e has held a row of 4 or more
+
+    always @(posedge clk) begin : first_rows
+        integer engine;
+        for (engine = 0; engine < 4; engine = engine + 1) begin
+            if (!rst_n) begin
+                rows_before[engine] <= 1'b0;
+            end else if (row_valid_q[engine] && row_q[16*engine + 2 +: 14] != 14'd0) begin
+                rows_before[engine] <= 1'b1;
+            end
+        end
+    end
+
     // ROW RELATION
     // Engine e works on row g and reads the progress of rows g-1 to g-3 on the
     // engines before it. Global row g runs on engine g mod 4, so the relation of
@@ -74,7 +95,7 @@ module pitaya_tracker (
     // the counts are registered here, and pred_* leave through the count select
     // alone. The engines register pred_* on arrival, within the 70% that the top
     // has of that port.
-    reg [3:0]  row_zero;
+    reg [3:0]  row_zero;                            // engine e on row 0 after a core reset
     reg [3:0]  pred_later;
     reg [3:0]  pred_same;
     reg [27:0] gathered_delayed;
@@ -118,7 +139,7 @@ module pitaya_tracker (
                 same_row[3*engine + hop - 1] = same_row[3*engine + hop - 1] & row_valid_q[source];
                 later_row[3*engine + hop - 1] = later_row[3*engine + hop - 1] & row_valid_q[source];
             end
-            row_zero_next[engine] = (row_q[16*engine +: 16] == 16'd0);
+            row_zero_next[engine] = (row_q[16*engine +: 16] == 16'd0) & ~rows_before[engine];
             pred_later_next[engine] = later_row[3*engine];
             pred_same_next[engine] = same_row[3*engine];
         end
@@ -145,8 +166,8 @@ module pitaya_tracker (
     // count of the nearest row that gathers. An engine already on a later row has
     // finished its row there, but whether that row was a first row is no longer
     // known, so the walk goes on past it. Four rows back lies the receiving
-    // engine's own finished row, and rows before 0 do not exist, so both count
-    // as all done. The walk is decoded from the same registered snapshot as the
+    // engine's own finished row, and rows before row 0 after a core reset do not
+    // exist, so both count as all done. The walk is decoded from the same registered snapshot as the
     // counts, into a select that the count leaves through alone.
     reg [3:0]  walk_all;
     reg [11:0] walk_source;
@@ -164,7 +185,7 @@ module pitaya_tracker (
             walk_hop = 3'd0;
             for (hop = 3; hop > 0; hop = hop - 1) begin
                 source = (engine + 4 - hop) % 4;
-                if (engine < hop && row_q[16*engine + 2 +: 14] == 14'd0) begin
+                if (engine < hop && row_q[16*engine + 2 +: 14] == 14'd0 && !rows_before[engine]) begin
                     walk_done = 1'b1;
                     walk_hop = 3'd0;
                 end else if (same_row[3*engine + hop - 1]) begin
@@ -292,7 +313,9 @@ module pitaya_tracker (
     // The select is judged on the snapshot that it was decoded from, one edge
     // back. A predecessor on row g-1 that gathers passes its own count, and a
     // row g-2 that gathers bounds the count passed through a first row g-1 or
-    // past an engine that has left row g-1.
+    // past an engine that has left row g-1. Rows g-1 and g-2 exist once the
+    // receiving engine is past the first rows after the core reset. A
+    // predecessor on row g-1 always passes its written count.
     genvar receiver;
 
     generate
@@ -301,6 +324,7 @@ module pitaya_tracker (
             localparam integer FAR = (receiver + 2) % 4;
 
             reg [15:0] own_seen;
+            reg        own_before;
             reg [15:0] near_offset;
             reg [15:0] far_offset;
             reg        near_valid;
@@ -311,6 +335,7 @@ module pitaya_tracker (
             // Snapshot of the relation, for the checks only
             always @(posedge clk) begin
                 own_seen <= row_q[16*receiver +: 16];
+                own_before <= rows_before[receiver];
                 near_offset <= row_q[16*NEAR +: 16] + 16'd1 - row_q[16*receiver +: 16];
                 far_offset <= row_q[16*FAR +: 16] + 16'd2 - row_q[16*receiver +: 16];
                 near_valid <= row_valid_q[NEAR];
@@ -324,12 +349,15 @@ module pitaya_tracker (
             wire far_gathers = far_valid && (far_offset == 16'd0) && !far_first;
 
             gathering_predecessor_passes_own: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
-                !($past(rst_n) && own_seen >= 16'd1 && near_on_row && !near_first) ||
+                !($past(rst_n) && (own_seen >= 16'd1 || own_before) && near_on_row && !near_first) ||
                 (pred_gathered_select[receiver] == gathered_delayed[7*NEAR +: 7]));
 
             first_or_left_row_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
-                !($past(rst_n) && own_seen >= 16'd2 && far_gathers && ((near_on_row && near_first) || near_left)) ||
+                !($past(rst_n) && (own_seen >= 16'd2 || own_before) && far_gathers && ((near_on_row && near_first) || near_left)) ||
                 (pred_gathered_select[receiver] <= gathered_delayed[7*FAR +: 7]));
+
+            written_from_row_above: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 20)
+                !($past(rst_n) && near_on_row) || (pred_written_select[receiver] == written_delayed[7*NEAR +: 7]));
         end
     endgenerate
 
