@@ -1099,11 +1099,11 @@ and widths other than 3 and 4 CTUs are not modelled either.
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``7835275``. With commit ``810b4cc`` before it, it mends two functional defects:
-the CCLM down-sampling at the block's left and top edges (section Decisions, and the interface specification,
-CCLM prediction) and the gathered count after a picture one CTU row high (section Write-back and wavefront). The freeze before it was
-commit ``0ae6c6d``, the engine's register gates of the area recovery. Every level is built from its sources
-and signed off whole in each release (run records Release 2.0 and Release 2.1). A later RTL change needs a
+The RTL is frozen from commit ``34c7e81``, which mends the tracker at the wrap of the global row: rows 0
+to 3 after the wrap now wait for the rows before it (section Write-back and wavefront). The freeze before it
+was commit ``7835275``, which, with commit ``810b4cc``, mended the CCLM down-sampling at the block's left and
+top edges and the gathered count after a picture one CTU row high. Every level is built from its sources
+and signed off whole in each release (run records Release 2.0, Release 2.1 and Release 2.2). A later RTL change needs a
 reason from a report, a review or a failing test, given in its commit and in a run record, and takes every
 level it touches through the flow and sign-off again. Layout scripts and constraints are not frozen. The
 testbenches, the case generator and the reference model are locked with the sign-off limits.
