@@ -81,19 +81,19 @@ pitaya_top,bench_ref_block_cycles_max,17
 pitaya_top,bench_ref_blocks_timed,64
 pitaya_top,bench_workload_end_ns,19339.9
 pitaya_top,bench_workload_start_ns,25.907
-pitaya_top,cell_area_um2,2167.81
+pitaya_top,cell_area_um2,2195.97
 pitaya_top,core_area_um2,99714.5
 pitaya_top,die_area_um2,100408
 pitaya_top,excepted_endpoints,18
 pitaya_top,exceptions,4
-pitaya_top,hold_slack_ns,0.014796
+pitaya_top,hold_slack_ns,0.016496
 pitaya_top,max_delays_ns,10.909
 pitaya_top,period_ns,0.909
-pitaya_top,power_mw,206.273
-pitaya_top,setup_slack_ns,0.026765
-pitaya_top,synth_cells,10502
-pitaya_top,timed_endpoints,28316
-pitaya_top,wire_length_um,262044
+pitaya_top,power_mw,206.316
+pitaya_top,setup_slack_ns,0.03301
+pitaya_top,synth_cells,10762
+pitaya_top,timed_endpoints,28344
+pitaya_top,wire_length_um,251246
 pitaya_top_eco,bench_chroma_per_cycle_predicting,5.988
 pitaya_top_eco,bench_chroma_per_cycle_unit,3.952
 pitaya_top_eco,bench_cycles,21295
@@ -104,16 +104,16 @@ pitaya_top_eco,bench_ref_block_cycles_max,17
 pitaya_top_eco,bench_ref_blocks_timed,64
 pitaya_top_eco,bench_workload_end_ns,19339.9
 pitaya_top_eco,bench_workload_start_ns,25.907
-pitaya_top_eco,cell_area_um2,2172.76
+pitaya_top_eco,cell_area_um2,2220.49
 pitaya_top_eco,core_area_um2,99714.5
 pitaya_top_eco,die_area_um2,100408
 pitaya_top_eco,excepted_endpoints,18
 pitaya_top_eco,exceptions,4
-pitaya_top_eco,hold_slack_ns,0.014796
+pitaya_top_eco,hold_slack_ns,0.016496
 pitaya_top_eco,max_delays_ns,10.87
 pitaya_top_eco,period_ns,0.87
-pitaya_top_eco,power_mw,210.992
-pitaya_top_eco,setup_slack_ns,0.027156
-pitaya_top_eco,synth_cells,10502
-pitaya_top_eco,timed_endpoints,28316
-pitaya_top_eco,wire_length_um,262132
+pitaya_top_eco,power_mw,211.042
+pitaya_top_eco,setup_slack_ns,0.026237
+pitaya_top_eco,synth_cells,10762
+pitaya_top_eco,timed_endpoints,28344
+pitaya_top_eco,wire_length_um,251405
