@@ -20,7 +20,7 @@ Outline
 The block is a tall rectangle of 1.4:1. The engines stand in the west column with engine 0 at the south.
 The line buffer fills the south of the east column, and the top's logic lies north of it. A 12 um channel of
 the top runs between the columns at full height (the specification, section Floorplan). The outlines below
-are those of releases 2.0 and 2.1. Release 1.3 had the outline before the area recovery: 273.564 x 382.59 um for
+are those of releases 2.0 to 2.2. Release 1.3 had the outline before the area recovery: 273.564 x 382.59 um for
 the top, 161.676 x 85.86 um for an engine and 91.80 x 293.22 um for the line buffer, with the same pin
 rules.
 
@@ -152,9 +152,9 @@ An external delay counts from the mean clock arrival at the block's port registe
 constraints' at_mean_arrival reference), not from the clk pin. The block's clock insertion is therefore not
 part of any budget. The budget holds when the chip clocks the register at the far end of a port at the same
 time as the block clocks its port registers, so the chip's tree must match the block's insertion at clk.
-In release 2.1 sign-off's ``clock_latency_ns`` (the mean arrival of clk_reg at SS) is 442.4 ps, skew
-42.0 ps. The table below was taken from releases 1.2 and 1.3 (sign-off of ``pitaya_top``, mean arrival
-from the clk pin, ps) and has not been taken again on the outline of releases 2.0 and 2.1:
+In release 2.2 sign-off's ``clock_latency_ns`` (the mean arrival of clk_reg at SS) is 445.5 ps, skew
+52.6 ps. The table below was taken from releases 1.2 and 1.3 (sign-off of ``pitaya_top``, mean arrival
+from the clk pin, ps) and has not been taken again on the outline of releases 2.0 to 2.2:
 
 =======  =====  =====  =====
 clock    SS     TT     FF
@@ -266,16 +266,16 @@ database.
 Open items
 ----------
 
-These items are open in the block's sign-off records of release 2.1 (README, section Status).
+These items are open in the block's sign-off records of release 2.2 (README, section Status).
 
 * The top's static IR drop, in both revisions. Sign-off's drop analysis draws each partition's whole
   current at the partition's centre, so its figure for the top (1.75% at 909 ps, 1.79% at 870 ps, against
   the top's 1% share) depends on how far that point lies from an M7 strap. The project's own check
   (``make top-ir``) draws the top's own cells' workload power, adds each partition's current through the
   V6 via arrays that join the top's M7 pins to the partition's M6 pins, and leaves the drop inside a
-  partition to its level. It gives VDD 0.770% and VSS 0.845% at 909 ps, and 0.805% and 0.883% at 870 ps.
+  partition to its level. It gives VDD 0.737% and VSS 0.689% at 909 ps, and 0.770% and 0.720% at 870 ps.
   The chip's grid above the M7 pins is not part of either figure.
-* The placed total over all levels is 134,693 cells at 909 ps and 135,040 at 870 ps (sign-off's placed
-  cells of release 2.1), 14% above the estimate of 118,000, at six lanes, the fewest accepted. Nothing is
+* The placed total over all levels is 135,638 cells at 909 ps and 136,242 at 870 ps (sign-off's placed
+  cells of release 2.2), 15% above the estimate of 118,000, at six lanes, the fewest accepted. Nothing is
   added or removed to reach a size. The specification gives the sizes of each level (section Levels and
   units).

@@ -66,7 +66,7 @@ measure is checked by a script of our own, named in the last column.
        macro at 2 mW (estimates)
      - sign-off power grid at each level, IR sum script
    * - Size
-     - 134,693 placed cells at six lanes as measured in release 2.1 (estimate about 118,000), and 40 SRAMs
+     - 135,638 placed cells at six lanes as measured in release 2.2 (estimate about 118,000), and 40 SRAMs
      - sign-off's placed cells at each level, summed in section Levels and units
 
 Levels and units
@@ -98,7 +98,7 @@ The engine is hardened once and placed four times. Each level has its own sign-o
 its module. The block holds 40 SRAMs, 32 in the engines and 8 in the line buffer.
 
 The sizes are measured at six lanes and replace the planned ones. They are sign-off's figures from release
-2.1 (run record Release 2.1), in both revisions.
+2.2 (run record Release 2.2), in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -121,14 +121,14 @@ The sizes are measured at six lanes and replace the planned ones. They are sign-
      - 3,853
    * - top, own cells
      - 10,000
-     - 10,498 (2,915)
-     - 14,780
-     - 14,843
+     - 10,758 (2,919)
+     - 15,725
+     - 16,045
    * - whole design
      - about 118,000
-     - 114,336
-     - 134,693
-     - 135,040
+     - 114,596
+     - 135,638
+     - 136,242
 
 The two counts are taken at different points of the flow.
 
@@ -948,8 +948,8 @@ So no engine register is clocked before about 430 ps, and every other branch is 
 We aim at 480 ps at SS, which leaves room for the top's own register tree, whose figure on placement
 estimates runs up to 20 ps short of the extracted one. The insertion costs only the 5% derate on the part of
 a port path that two registers do not share.
-In release 2.1 sign-off reads the engine's own clock latency as 163.6 ps at SS and the top's insertion
-(clk_reg) as 442.4 ps.
+In release 2.2 sign-off reads the engine's own clock latency as 163.6 ps at SS and the top's insertion
+(clk_reg) as 445.5 ps.
 
 Inputs have a minimum delay of 0, so hold at FF on the port paths is met by delay cells in the west strip,
 which keeps room for them.

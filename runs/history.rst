@@ -48,6 +48,11 @@ its figures. This page keeps what changed from one release to the next.
      - partitions PASS, top OPEN (``ir``), every own check passed; the CCLM edge and one-row-picture defects
        mended, test-mode constraints timed
      - Release 2.1
+   * - 2.2
+     - ``3ca1912``
+     - 2026-12-23 22:58 to 2026-12-24 01:24
+     - partitions PASS, top OPEN (``ir``), every own check passed; the global-row wrap mended in the tracker
+     - Release 2.2
 
 Changes
 -------
@@ -100,6 +105,12 @@ test modes (run record "Two defects and the test-mode constraints"). The referen
 standard at the block edge, and two cases were added. The engine's east pins keep bands of their own, the
 top repeats its last slew repair until it changes nothing, and the placed total rose by 1,054 cells.
 
+Release 2.2 mends the tracker at the wrap of the global row at 2^16 (run record "The global-row wrap"). The
+testbench, the case generator and the reference model gained the runs wrap and wrap_boundary, which
+``make bench-wrap`` runs outside CI and sign-off. Only the top's RTL changed. The partitions' layouts equal
+release 2.1's, the top's setup at 909 ps rose from +26.8 to +33.0 ps, its placed cells from 14,780 to 15,725,
+and its ECO round's hold padding took its share from 0.36% to 1.55%.
+
 Size figures
 ------------
 
@@ -109,7 +120,8 @@ release 1.1 on 129,380, the figure of releases 1.0 to 1.2. Sign-off's ``placed_c
 instance, come to 153,871 at 909 ps and 154,041 at 870 ps in release 1.1 (the top 15,560 and 15,566), and
 to 153,592 and 153,756 in release 1.2 (the top 15,281 in both), and to 153,592 and 153,735 in release 1.3
 (the top 15,281 and 15,332), to 133,639 and 133,800 in release 2.0 (the top 15,134 and 15,203), and to
-134,693 and 135,040 in release 2.1 (the top 14,780 and 14,843).
+134,693 and 135,040 in release 2.1 (the top 14,780 and 14,843), and to 135,638 and 136,242 in release 2.2
+(the top 15,725 and 16,045).
 These were read from the reports of the release runs. Release 1.0's reports were not read again. The sizes now stand in the specification, section
 Levels and units.
 
@@ -174,3 +186,7 @@ CI on clean clones
      - 2026-12-23, 16:21 to 16:37
      - 4
      - beside the release 2.1 run
+   * - ``3ca1912``
+     - 2026-12-23, 22:58 to 23:14
+     - 4
+     - beside the release 2.2 run

@@ -109,3 +109,9 @@ release_2_1_top,2026-12-23 17:08,pitaya_top,sign-off,26.8,0,14.8,,0,2167.8,relea
 release_2_1_engine_eco,2026-12-23 17:47,pitaya_engine,sign-off 870 ps,21.1,0,15.0,,0,4409.5,release 2.1: SIGNOFF PASS pitaya_engine_eco (29 checks; record matched); 215 instances changed (0.68%); round +21.1
 release_2_1_linebuf_eco,2026-12-23 17:52,pitaya_linebuf,sign-off 870 ps,57.5,0,18.7,,0,544.6,release 2.1: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record matched)
 release_2_1_top_eco,2026-12-23 18:26,pitaya_top,sign-off 870 ps,27.2,0,14.8,,0,2172.8,release 2.1: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record matched); ECO own checks PASS: flat setup +15.40 hold +14.76; top-ir VSS 0.883%; ir-sum VSS 1.671%; 75 instances changed (0.36%); make signoff exit 0
+release_2_2_engine,2026-12-23 23:17,pitaya_engine,sign-off,25.1,0,11.5,,0,4403.2,release 2.2: SIGNOFF PASS (28 checks; record matched); 29015 placed cells; utilisation 54.58%; the layout of release 2.1
+release_2_2_linebuf,2026-12-23 23:21,pitaya_linebuf,sign-off,66.3,0,18.7,,0,544.6,release 2.2: SIGNOFF PASS (28 checks; record matched); 3853 placed cells
+release_2_2_top,2026-12-23 23:51,pitaya_top,sign-off,33.0,0,16.5,,0,2196.0,release 2.2: SIGNOFF OPEN (29 passed; ir a tool row; record matched); clock latency 445.5 ps skew 52.6 ps at SS; own checks PASS at 909 ps; flat setup +31.89 hold +12.89; 135638 placed cells in all
+release_2_2_engine_eco,2026-12-24 00:26,pitaya_engine,sign-off 870 ps,21.1,0,15.0,,0,4409.5,release 2.2: SIGNOFF PASS pitaya_engine_eco (29 checks; record matched); 215 instances changed (0.68%); round +21.1
+release_2_2_linebuf_eco,2026-12-24 00:31,pitaya_linebuf,sign-off 870 ps,57.5,0,18.7,,0,544.6,release 2.2: SIGNOFF PASS pitaya_linebuf_eco (28 checks; record matched)
+release_2_2_top_eco,2026-12-24 01:00,pitaya_top,sign-off 870 ps,26.2,0,16.5,,0,2220.5,release 2.2: SIGNOFF OPEN pitaya_top_eco (30 passed; ir a tool row; record matched); ECO own checks PASS: flat setup +15.40 hold +14.76; top-ir VDD 0.770%; ir-sum VDD 1.547%; 342 instances changed (1.55%); make signoff exit 0
