@@ -190,3 +190,7 @@ CI on clean clones
      - 2026-12-23, 22:58 to 23:14
      - 4
      - beside the release 2.2 run
+   * - ``e7e6ff7``
+     - 2026-12-24, 01:27 to 01:43
+     - 4
+     - release 2.2's records
