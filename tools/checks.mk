@@ -112,6 +112,34 @@ $(foreach run,$(WRAP_RUNS),$(eval $(call WRAP_RUN_RULE,$(run))))
 
 bench-wrap: $(addprefix bench-wrap-,$(WRAP_RUNS))
 
+# DIRECTED CASES
+# Cases that the twelve sign-off runs leave out. Each is driven through the
+# scenario of one sign-off run, from a case root of its own whose folder of
+# that run's name is the case.
+EXTRA_RUNS := ctu_top:small422
+BENCH_EXTRA := $(CHECKS)/bench_extra
+
+.PHONY: bench-extra bench-extra-files
+bench-extra-files:
+	@mkdir -p $(BENCH_EXTRA)
+	@$(PYTHON) scripts/sim_files.py --design designs/pitaya_top.json --kit-models $(KIT_MODELS) \
+	    --output $(BENCH_EXTRA)/rtl.f
+
+# $(call EXTRA_RUN_RULE,CASE,RUN)
+define EXTRA_RUN_RULE
+.PHONY: bench-extra-$(1)
+bench-extra-$(1): bench-extra-files
+	@mkdir -p $(BENCH_EXTRA)/$(1)
+	@ln -sfn $(CURDIR)/tests/extra_cases/$(1) $(BENCH_EXTRA)/$(1)/$(2)
+	@rm -f $(BENCH_EXTRA)/$(1).log
+	@$$(POPPY) sim -f $(BENCH_EXTRA)/rtl.f tb/pitaya_tb.sv --top pitaya_tb -nospecify --threads $$(THREADS) \
+	    +test=$(2) +cases=$(BENCH_EXTRA)/$(1) +period_ns=0.909 > $(BENCH_EXTRA)/$(1).log 2>&1; \
+	$$(call verdict,$(BENCH_EXTRA)/$(1).log,^(ERROR|BENCH|case |CTU changes|FIGURE cycles),BENCH PASS)
+endef
+$(foreach run,$(EXTRA_RUNS),$(eval $(call EXTRA_RUN_RULE,$(firstword $(subst :, ,$(run))),$(lastword $(subst :, ,$(run))))))
+
+bench-extra: $(foreach run,$(EXTRA_RUNS),bench-extra-$(firstword $(subst :, ,$(run))))
+
 # SCAN CHAINS
 # Each chain shifted with scan_en high, each partition alone and the top with
 # the partitions' netlists linked in. The shift count is the largest number
