@@ -10,7 +10,8 @@ include tools/tools.mk
 .PHONY: help
 help:
 	@echo "make ci          checks run on every landing (sources, bench, coverage, mutants, placement, equivalence, early sign-off, reset check)"
-	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make cases       regenerate tests/cases and tests/extra_cases from the reference model"
+	@echo "make bench-extra the directed cases that the sign-off runs leave out, on the RTL (in CI)"
 	@echo "make model       model-check the line-buffer ordering (outside CI)"
 	@echo "make bench-wrap  the bench runs across the 16-bit global-row wrap, on the RTL (outside CI)"
 	@echo "make place       every level through global placement"
@@ -20,6 +21,7 @@ help:
 .PHONY: cases cases-check model-self-test
 cases:
 	python3 tests/generate_cases.py
+	python3 tests/generate_extra_cases.py
 
 model-self-test:
 	python3 model/reference/pitaya_model.py --self-test
@@ -58,11 +60,12 @@ $(addprefix early-,$(LEVELS)): early-%: place-%
 # Sources first, then the engine's flow with its own checks, then the other
 # levels placed and every level's constraints judged on its placed DEF.
 .PHONY: ci ci-sources ci-layout
-ci-sources: model-self-test cases-check eco-configs-check reset-x
+ci-sources: model-self-test cases-check eco-configs-check reset-x bench-extra
 	$(MAKE) --no-print-directory -j 3 front SIGNOFF_CORES=4
 
 cases-check:
 	python3 tests/generate_cases.py --check
+	python3 tests/generate_extra_cases.py --check
 
 # CI places the top on the partitions' placed views, since it routes no
 # partition; the routed top reads their routed views.
