@@ -194,3 +194,7 @@ CI on clean clones
      - 2026-12-24, 01:27 to 01:43
      - 4
      - release 2.2's records
+   * - ``34aaa82``
+     - 2026-12-24, 15:09 to 15:36
+     - 4
+     - the directed case ctu_top added to CI (27 minutes)
